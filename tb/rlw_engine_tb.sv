@@ -52,6 +52,12 @@ module rlw_engine_tb;
   localparam int RESET_NS = 60;
   localparam int WAIT_MAX = 200;
 
+  // BUSY falls once the last word of a panel is in the FIFO, so at most the
+  // FIFO and the registers around it can still be owed to the port. The lag
+  // covers the hclk synchronizer of BUSY and one poll of two registers.
+  localparam int FIFO_HELD_MAX = 264;
+  localparam int BUSY_LAG_NS   = 400;
+
   // --------------------------------------------------------------------------
   // Ports of the design
   // --------------------------------------------------------------------------
@@ -381,6 +387,8 @@ module rlw_engine_tb;
   bit        order_error_known    = 0;
   int        order_error_rows     = 0;
   bit        panel_done_clear     = 0;
+  bit        panel_done_watch     = 0;
+  int        panel_resets         = 0;
   int        row_serial           = 0;
 
   bit [63:0] expected_words[$];
@@ -1163,11 +1171,50 @@ module rlw_engine_tb;
   endfunction
 
   function automatic void open_panel();
-    panel_remaining = panel_model.settings.panel_rows;
-    panel_y         = 0;
+    panel_remaining  = panel_model.settings.panel_rows;
+    panel_y          = 0;
+    panel_done_watch = 1'b0;
+    panel_resets     = core_resets + pix_resets + ahb_resets;
     panels_started++;
     assign_rows();
   endfunction
+
+  // Words of the open panel not yet taken at the port
+  function automatic int panel_words_left();
+    return expected_words.size() + panel_remaining * WORDS;
+  endfunction
+
+  // BUSY and PANEL_DONE against the words still owed to the port. A reset
+  // since the panel opened leaves nothing to judge.
+  realtime drained_time = -1.0;
+
+  task automatic poll_busy(output bit busy);
+    bit [31:0] irq_status;
+    bit        core_reset;
+    bit        drained;
+    bit        judged;
+    int        left;
+
+    drained = (panel_words_left() == 0);
+    if (!drained)
+      drained_time = -1.0;
+    else if (drained_time < 0.0)
+      drained_time = $realtime;
+    reg_read(ADDR_IRQ_STATUS, irq_status);
+    read_status(busy, core_reset);
+    left   = panel_words_left();
+    judged = (core_resets + pix_resets + ahb_resets == panel_resets) && core_rst_n && pix_rst_n && hresetn;
+    if (!judged)
+      return;
+
+    if (!busy && (left > FIFO_HELD_MAX))
+      fail($sformatf("STATUS.BUSY low with %0d words of the panel still to come at the port", left));
+    if (busy && drained && ($realtime - drained_time > BUSY_LAG_NS * 1.0))
+      fail($sformatf("STATUS.BUSY still high %0.0f ns after the port took the panel's last word",
+                     $realtime - drained_time));
+    if (busy && panel_done_watch && irq_status[IRQ_PANEL_DONE])
+      fail("IRQ_STATUS.PANEL_DONE set before STATUS.BUSY fell");
+  endtask
 
   // A panel with rows lasts at least one row time, so BUSY must be seen
   // high and PANEL_DONE still clear just after the start.
@@ -1186,6 +1233,7 @@ module rlw_engine_tb;
         reg_read(ADDR_IRQ_STATUS, status);
         if (status[IRQ_PANEL_DONE])
           fail("PANEL_DONE set while a panel runs");
+        panel_done_watch = 1'b1;
       end
     end
     panel_done_clear = 1'b0;
@@ -1193,9 +1241,10 @@ module rlw_engine_tb;
 
   task automatic wait_words_done(int limit_us);
     realtime deadline;
+    bit      busy;
     deadline = $realtime + limit_us * 1000.0;
-    while (((expected_words.size() > 0) || (panel_remaining > 0)) && ($realtime < deadline))
-      @(posedge pix_clk);
+    while ((panel_words_left() > 0) && ($realtime < deadline))
+      poll_busy(busy);
     if (expected_words.size() > 0)
       fail($sformatf("%0d expected words never delivered (row %0d at word %0d)",
                      expected_words.size(), expected_serials.size() ? expected_serials[0] : -1, port_word));
@@ -1253,8 +1302,15 @@ module rlw_engine_tb;
   // End of a panel: BUSY falls, PANEL_DONE and ORDER_ERROR as the model says
   task automatic finish_panel(int limit_us);
     bit [31:0] status;
+    bit        busy;
+    realtime   deadline;
     wait_words_done(limit_us);
-    wait_not_busy(20);
+    deadline = $realtime + 20000.0;
+    poll_busy(busy);
+    while (busy && ($realtime < deadline))
+      poll_busy(busy);
+    if (busy)
+      fail("STATUS.BUSY stays high");
     reg_read(ADDR_IRQ_STATUS, status);
     if (!status[IRQ_PANEL_DONE])
       fail("IRQ_STATUS.PANEL_DONE not set at the end of a panel");
@@ -1831,6 +1887,32 @@ module rlw_engine_tb;
       start_panel();
       finish_panel(60);
     end
+
+    // BUSY holds through a FIFO stall on the last row, after a core reset
+    begin
+      bit busy;
+      reg_write(ADDR_PANEL_ROWS, 3);
+      for (int i = 0; i < 3; i++)
+        send_row(marked_row(80 + i, 40));
+      start_panel();
+      finish_panel(60);
+      pulse_resets(RESET_CORE, RESET_NS);
+      repeat (6) @(posedge hclk);
+      clear_irq(3'b111);
+      reg_write(ADDR_PANEL_ROWS, 2);
+      send_row(full_row(2));
+      send_row(random_row(60, 0, 32767));
+      start_panel();
+      wait_rows_delivered(rows_delivered + 1, 30);
+      wait_port_word(200, 10);
+      ready_mode = READY_LOW;
+      #4us;
+      poll_busy(busy);
+      if (!busy)
+        fail("STATUS.BUSY low while the last row of the panel waits for FIFO room");
+      ready_mode = READY_HIGH;
+      finish_panel(60);
+    end
     check_underruns();
   endtask
 
@@ -2243,6 +2325,24 @@ module rlw_engine_tb;
     ahb_wait(last);
     send_row(full_row(1));
     send_row(blank_row(0));
+    finish_panel(40);
+
+    // settings written in the middle of a panel wait for the next start
+    program_settings(6, 2, 32768, 1024, 64, 3);
+    for (int i = 0; i < 6; i++)
+      send_row((i % 2 == 0) ? full_row(3 + i) : random_row(200, 0, 32767));
+    ready_mode = READY_LOW;
+    start_panel();
+    #4us;
+    program_settings(3, 5, 13107, 900, 73, 2);
+    check_status(1'b1, 1'b0);
+    for (int i = 1; i < 7; i++)
+      reg_check(rw_registers[i]);
+    ready_mode = READY_HIGH;
+    finish_panel(60);
+    for (int i = 0; i < 3; i++)
+      send_row((i == 1) ? random_row(150, 0, 32767) : full_row(6 + i));
+    start_panel();
     finish_panel(40);
 
     // halfword and byte writes change their own node only
