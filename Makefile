@@ -30,8 +30,10 @@ early: $(BUILD)/3_place.odb
 ci: test place early check-floorplan check-floorplan-bad check-scan check-scan-bad check-four-state check-four-state-bad
 
 # ---------------------------------------------------------------- sign-off
-signoff: finish check-scan check-clocks check-four-state
-	$(SIGNOFF)
+# The own checks run on the routed database and its netlist, and the
+# sign-off run writes its figures to runs/signoff.csv.
+signoff: finish check-scan-final check-clocks check-clocks-bad check-four-state-final
+	$(SIGNOFF) --record
 
 clean:
 	rm -rf $(BUILD) build/signoff

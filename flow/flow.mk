@@ -14,43 +14,73 @@ FLOW_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 
 OPENROAD := openroad -exit -no_init -threads $(RLW_THREADS)
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan check-scan check-floorplan-bad check-scan-bad check-clocks check-clocks-bad
+.PHONY: synth floorplan pdn place cts global_route route finish check-floorplan check-scan check-scan-final check-floorplan-bad check-scan-bad check-clocks check-clocks-bad
 
 synth:     $(RLW_BUILD)/1_synth.v
 floorplan: $(RLW_BUILD)/2_1_floorplan.odb
 pdn:       $(RLW_BUILD)/2_2_pdn.odb
 place:     $(RLW_BUILD)/3_place.odb
 cts:       $(RLW_BUILD)/4_cts.odb
+global_route: $(RLW_BUILD)/5_1_grt.odb
 route:     $(RLW_BUILD)/5_route.odb
 finish:    $(RLW_BUILD)/6_final.gds
 
+# ------------------------------------------------------------------ input stamps
+# Each stage depends on a stamp of its own inputs' content, so a checkout
+# laid anew with fresh dates reruns only the stages whose inputs changed.
+STAMPS := $(RLW_BUILD)/stamps
+
+INPUTS_synth         := flow/synth.tcl $(FLOW_SETTINGS) $(RLW_DESIGN_JSON) $(FLOW_RTL)
+INPUTS_floorplan     := flow/floorplan.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_pdn           := flow/pdn.tcl $(FLOW_SETTINGS)
+INPUTS_place         := flow/place.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_cts           := flow/cts.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_clock_balance := flow/clock_balance.tcl flow/route_setup.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_global_route  := flow/global_route.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_route         := flow/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_finish        := flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 # ------------------------------------------------------------------ synthesis
-$(RLW_BUILD)/1_synth.v: flow/synth.tcl $(FLOW_SETTINGS) $(RLW_DESIGN_JSON) $(FLOW_RTL)
+$(RLW_BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	mkdir -p $(FLOW_LOGS)
 	yosys -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl
 
 # ------------------------------------------------------------------ floorplan and grid
-$(RLW_BUILD)/2_1_floorplan.odb: $(RLW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
+$(RLW_BUILD)/2_1_floorplan.odb: $(RLW_BUILD)/1_synth.v $(STAMPS)/floorplan.sha256
 	mkdir -p $(FLOW_LOGS)
 	$(OPENROAD) -log $(FLOW_LOGS)/2_1_floorplan.log flow/floorplan.tcl
 
-$(RLW_BUILD)/2_2_pdn.odb: $(RLW_BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+$(RLW_BUILD)/2_2_pdn.odb: $(RLW_BUILD)/2_1_floorplan.odb $(STAMPS)/pdn.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/2_2_pdn.log flow/pdn.tcl
 
 # ------------------------------------------------------------------ placement
-$(RLW_BUILD)/3_place.odb: $(RLW_BUILD)/2_2_pdn.odb flow/place.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
+$(RLW_BUILD)/3_place.odb: $(RLW_BUILD)/2_2_pdn.odb $(STAMPS)/place.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/3_place.log flow/place.tcl
 
 # ------------------------------------------------------------------ clock tree
-$(RLW_BUILD)/4_cts.odb: $(RLW_BUILD)/3_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(RLW_BUILD)/4_cts.odb: $(RLW_BUILD)/3_place.odb $(STAMPS)/cts.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
 
 # ------------------------------------------------------------------ routing
-$(RLW_BUILD)/5_route.odb: $(RLW_BUILD)/4_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(RLW_BUILD)/4_1_balance.odb: $(RLW_BUILD)/4_cts.odb $(STAMPS)/clock_balance.sha256
+	$(OPENROAD) -log $(FLOW_LOGS)/4_1_balance.log flow/clock_balance.tcl
+
+$(RLW_BUILD)/5_1_grt.odb: $(RLW_BUILD)/4_1_balance.odb $(STAMPS)/global_route.sha256
+	$(OPENROAD) -log $(FLOW_LOGS)/5_1_grt.log flow/global_route.tcl
+
+$(RLW_BUILD)/5_route.odb: $(RLW_BUILD)/5_1_grt.odb $(STAMPS)/route.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/5_route.log flow/route.tcl
 
 # ------------------------------------------------------------------ final database and GDS
-$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final.spef &: $(RLW_BUILD)/5_route.odb flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final.spef &: $(RLW_BUILD)/5_route.odb $(STAMPS)/finish.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # ------------------------------------------------------------------ clock report
@@ -84,6 +114,10 @@ check-floorplan-bad: $(RLW_BUILD)/3_place.odb
 	! RLW_CHECK_DB=$(FLOW_CASES)/flipped_macro.odb $(OPENROAD) -log $(FLOW_CASES)/check_floorplan_flipped.log scripts/check_floorplan.tcl
 	grep -q '^FAIL  queue pairs .*R0/R0' $(FLOW_CASES)/check_floorplan_flipped.log
 
+check-scan-final: $(RLW_BUILD)/6_final.odb
+	RLW_SCAN_DB=$(RLW_BUILD)/6_final.odb RLW_SCAN_WORK=$(RLW_BUILD)/scan_shift_final \
+	  $(OPENROAD) -log $(FLOW_LOGS)/scan_shift_final.log scripts/scan_shift.tcl
+
 check-scan-bad: $(RLW_BUILD)/3_place.odb
 	mkdir -p $(FLOW_CASES)
 	! RLW_SCAN_DB=$(FLOW_CASES)/missing.odb $(OPENROAD) -log $(FLOW_CASES)/scan_shift_missing.log scripts/scan_shift.tcl
@@ -102,15 +136,22 @@ views: $(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.spef
 	done
 
 # ------------------------------------------------------------------ README picture
-.PHONY: picture
+.PHONY: picture picture-routed
 picture: $(RLW_BUILD)/3_place.odb
 	$(OPENROAD) -log $(FLOW_LOGS)/picture.log scripts/layout_picture.tcl
 
+picture-routed: $(RLW_BUILD)/6_final.odb
+	RLW_PICTURE_STAGE=6_final RLW_PICTURE=doc/layout_route.png \
+	  $(OPENROAD) -log $(FLOW_LOGS)/picture_routed.log scripts/layout_picture.tcl
+
 # ------------------------------------------------------------------ four-state reset check
 # The -bad target runs without reset and passes only if the check fails.
-.PHONY: check-four-state check-four-state-bad
+.PHONY: check-four-state check-four-state-final check-four-state-bad
 check-four-state: $(RLW_BUILD)/1_synth.v
 	RLW_BUILD=$(RLW_BUILD) scripts/four_state.sh $(RLW_BUILD)/1_synth.v
+
+check-four-state-final: $(RLW_BUILD)/6_final.odb
+	RLW_BUILD=$(RLW_BUILD) scripts/four_state.sh $(RLW_BUILD)/6_final.v
 
 check-four-state-bad: $(RLW_BUILD)/1_synth.v
 	! RLW_BUILD=$(RLW_BUILD) scripts/four_state.sh $(RLW_BUILD)/1_synth.v +reset=0

@@ -156,9 +156,16 @@ set route_adjustment {
 }
 set route_congestion_iterations 100
 
+# Repair on the global routes. Trees are balanced again up to the ceiling
+# (ns), the 2.7 ns insertion limit.
+set route_clock_ceiling 2.7
+set route_setup_margin  0.0
+set route_hold_margin   0.05
+
 set antenna_diode        sg13g2_antennanp
 set antenna_iterations   5
 set antenna_ratio_margin 20
+set antenna_route_rounds 3
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -177,12 +184,14 @@ set trunk_max_pads      12
 
 # Trees below the trunk. The kit's fanout limit of 8 holds on clock nets
 # too. A buffer whose sinks span more than tree_wide_span (um) gets the root
-# cell. Early subtrees are padded up to the leaf latency (ns).
+# cell, and sinks with a gap of more than tree_split_gap (um) between them
+# get separate buffers. Early subtrees are padded up to the leaf latency (ns).
 set tree_root_cell      sg13g2_buf_16
 set tree_buffer_cell    sg13g2_buf_8
 set tree_fanout         8
 set tree_wide_span      200.0
-set tree_leaf_latency   2.3
+set tree_split_gap      150.0
+set tree_leaf_latency   2.65
 set tree_balance_window 0.05
 set tree_max_pads       12
 

@@ -55,7 +55,8 @@ set block [ord::get_db_block]
 
 # ------------------------------------------------------------------ clock network
 # Every sink below a clock net, through buffers, inverters and clock gates,
-# each with the regional gate that it hangs under, if any.
+# each with the regional gate that it hangs under, if any. Antenna diodes
+# on a clock net are no sinks.
 proc trace {net region} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -67,6 +68,9 @@ proc trace {net region} {
     set below  $region
     if {[regexp {u_clock_control\.u_gate_(\w+)\.u_cell} [$inst getName] -> name]} {
       set below $name
+    }
+    if {$master eq $::antenna_diode} {
+      continue
     }
     if {$master eq $::clock_gate_cell} {
       lappend found {*}[trace [[$inst findITerm GCLK] getNet] $below]

@@ -1,0 +1,63 @@
+# ==============================================================================
+# clock_balance.tcl : rlw_engine trees balanced again on global routes
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+file mkdir $report_dir
+
+# ------------------------------------------------------------------ read
+read_liberty $cell_lib_slow
+foreach lib $sram_libs_slow {
+  read_liberty $lib
+}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+set_dont_use [get_lib_cells [concat $synth_dont_use $flop_dont_use]]
+
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
+set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
+
+# ------------------------------------------------------------------ global route
+source flow/route_setup.tcl
+route_globally
+
+# ------------------------------------------------------------------ clock balance
+# Placement estimates draw wires straight over the SRAM strips, which no
+# vertical layer crosses, so the trees are balanced again on the routes.
+# Repair runs in a session of its own, since the pads are odb edits that
+# repair_design then refuses (EST-0104).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source flow/clock_lib.tcl
+
+set trunk_nets {}
+set pad_count  0
+set ungated    ""
+foreach inst [$block getInsts] {
+  if {[regexp {^trunk_ungated_(\d+)$} [$inst getName] -> index] && ($ungated eq "" || $index > [lindex $ungated 0])} {
+    set ungated [list $index [[$inst findITerm X] getNet]]
+  }
+}
+if {$ungated eq ""} {
+  error "the ungated trunk branch is missing"
+}
+set core_roots [list [lindex $ungated 1]]
+foreach region $trunk_regions {
+  set root [$block findInst region_root_$region]
+  if {$root eq "NULL"} {
+    error "region_root_$region is missing"
+  }
+  lappend core_roots [[$root findITerm X] getNet]
+}
+balance_clock core_clk $core_roots $route_clock_ceiling route_pad global_route
+balance_clock pix_clk [list [[$block findBTerm pix_clk] getNet]] 1e9 route_pad global_route
+balance_clock hclk    [list [[$block findBTerm hclk] getNet]]    1e9 route_pad global_route
+
+global_connect
+write_db $build_dir/4_1_balance.odb
