@@ -268,6 +268,11 @@ double-width, double-spacing rule, and its branches are padded so that all
 four gates are reached at 1.0 ns, which leaves at most 1.7 ns of insertion
 below each gate. ``pix_clk`` and ``hclk`` get ordinary trees.
 
+The trees are balanced twice, on placement estimates at the clock tree stage
+and again on the global routes, because no vertical layer crosses an SRAM
+strip and the estimates draw such wires straight across it. Slew, load,
+setup and hold are repaired on the global routes for the same reason.
+
 6 Ports and budgets
 ===================
 

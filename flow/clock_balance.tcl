@@ -25,6 +25,7 @@ set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex 
 
 # ------------------------------------------------------------------ global route
 source flow/route_setup.tcl
+route_layers
 route_globally
 
 # ------------------------------------------------------------------ clock balance

@@ -11,7 +11,7 @@ read_liberty $cell_lib_slow
 foreach lib $sram_libs_slow {
   read_liberty $lib
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 

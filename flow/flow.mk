@@ -14,7 +14,7 @@ FLOW_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 
 OPENROAD := openroad -exit -no_init -threads $(RLW_THREADS)
 
-.PHONY: synth floorplan pdn place cts global_route route finish check-floorplan check-scan check-scan-final check-floorplan-bad check-scan-bad check-clocks check-clocks-bad
+.PHONY: synth floorplan pdn place cts global_route route eco finish check-floorplan check-scan check-scan-final check-floorplan-bad check-scan-bad check-clocks check-clocks-bad
 
 synth:     $(RLW_BUILD)/1_synth.v
 floorplan: $(RLW_BUILD)/2_1_floorplan.odb
@@ -23,6 +23,7 @@ place:     $(RLW_BUILD)/3_place.odb
 cts:       $(RLW_BUILD)/4_cts.odb
 global_route: $(RLW_BUILD)/5_1_grt.odb
 route:     $(RLW_BUILD)/5_route.odb
+eco:       $(RLW_BUILD)/5_2_eco.odb
 finish:    $(RLW_BUILD)/6_final.gds
 
 # ------------------------------------------------------------------ input stamps
@@ -37,7 +38,8 @@ INPUTS_place         := flow/place.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_cts           := flow/cts.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_clock_balance := flow/clock_balance.tcl flow/route_setup.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_global_route  := flow/global_route.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_route         := flow/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_route         := flow/route.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_eco           := flow/eco.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_finish        := flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 
 .PHONY: FORCE
@@ -79,8 +81,11 @@ $(RLW_BUILD)/5_1_grt.odb: $(RLW_BUILD)/4_1_balance.odb $(STAMPS)/global_route.sh
 $(RLW_BUILD)/5_route.odb: $(RLW_BUILD)/5_1_grt.odb $(STAMPS)/route.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/5_route.log flow/route.tcl
 
+$(RLW_BUILD)/5_2_eco.odb: $(RLW_BUILD)/5_route.odb $(STAMPS)/eco.sha256
+	$(OPENROAD) -log $(FLOW_LOGS)/5_2_eco.log flow/eco.tcl
+
 # ------------------------------------------------------------------ final database and GDS
-$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final.spef &: $(RLW_BUILD)/5_route.odb $(STAMPS)/finish.sha256
+$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final.spef &: $(RLW_BUILD)/5_2_eco.odb $(STAMPS)/finish.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # ------------------------------------------------------------------ clock report

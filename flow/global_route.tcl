@@ -7,24 +7,11 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
-read_liberty $cell_lib_slow
-foreach lib $sram_libs_slow {
-  read_liberty $lib
-}
-read_db $build_dir/4_1_balance.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-
-set_dont_use [get_lib_cells [concat $synth_dont_use $flop_dont_use]]
-
-foreach {layer resistance capacitance} $layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
-set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
+source flow/route_setup.tcl
+read_corners $build_dir/4_1_balance.odb
 
 # ------------------------------------------------------------------ global route
-source flow/route_setup.tcl
+route_layers
 route_globally
 
 # ------------------------------------------------------------------ repair

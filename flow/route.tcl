@@ -27,20 +27,8 @@ set route_args [list -output_drc $report_dir/route_drc.rpt -save_guide_updates -
 detailed_route {*}$route_args
 
 # ------------------------------------------------------------------ antennas
-# Routed wires can break the ratio where the global routes did not. Diodes
-# need free sites, so the fill is taken out around each repair.
-for {set round 0} {$round < $antenna_route_rounds} {incr round} {
-  set broken [check_antennas]
-  puts "antenna round $round: $broken nets"
-  if {$broken == 0} {
-    break
-  }
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_args
-}
+source flow/route_setup.tcl
+repair_routed_antennas $route_args
 
 write_db  $build_dir/5_route.odb
 

@@ -1,13 +1,36 @@
 # ==============================================================================
-# route_setup.tcl : rlw_engine routing layers and global route
+# route_setup.tcl : rlw_engine corners, routing layers and global route
 # ==============================================================================
+
+# Repair after the trees must see hold at the fast corner as well, which
+# sign-off judges and the slow corner alone does not show.
+proc read_corners {database} {
+  define_corners slow fast
+  read_liberty -corner slow $::cell_lib_slow
+  read_liberty -corner fast $::cell_lib_fast
+  foreach slow $::sram_libs_slow fast $::sram_libs_fast {
+    read_liberty -corner slow $slow
+    read_liberty -corner fast $fast
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $::func_sdc
+  set_dont_use [get_lib_cells [concat $::synth_dont_use $::flop_dont_use]]
+  foreach {layer resistance capacitance} $::layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance [lindex $::wire_rc_signal 0] -capacitance [lindex $::wire_rc_signal 1]
+  set_wire_rc -clock  -resistance [lindex $::wire_rc_clock 0]  -capacitance [lindex $::wire_rc_clock 1]
+}
 
 # The clock range binds only nets that clock no register: the trunk and the
 # upper levels of each tree.
-set_routing_layers -signal $route_min_layer-$route_max_layer \
-  -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+proc route_layers {} {
+  set_routing_layers -signal $::route_min_layer-$::route_max_layer \
+    -clock [lindex $::trunk_layers 0]-[lindex $::trunk_layers end]
+  foreach {layer adjustment} $::route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # A failed route stops the stage with a summary of its congested tiles.
@@ -39,5 +62,22 @@ proc route_globally {} {
       puts [format "congested %-8s %6d tiles  within (%.0f, %.0f) - (%.0f, %.0f) um" $layer $count $x0 $y0 $x1 $y1]
     }
     exit 1
+  }
+}
+
+# Routed wires can break the ratio where the global routes did not. Diodes
+# need free sites, so the fill is taken out around each repair.
+proc repair_routed_antennas {route_args} {
+  for {set round 0} {$round < $::antenna_route_rounds} {incr round} {
+    set broken [check_antennas]
+    puts "antenna round $round: $broken nets"
+    if {$broken == 0} {
+      break
+    }
+    remove_fillers
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin
+    filler_placement $::fill_cells
+    global_connect
+    detailed_route {*}$route_args
   }
 }

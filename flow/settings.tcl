@@ -25,6 +25,7 @@ set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set cell_lib_slow   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 set sram_cells {
   RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -33,9 +34,11 @@ set sram_cells {
 }
 set sram_lefs       {}
 set sram_libs_slow  {}
+set sram_libs_fast  {}
 foreach cell $sram_cells {
   lappend sram_lefs      $kit_dir/sg13g2_sram/lef/$cell.lef
   lappend sram_libs_slow $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+  lappend sram_libs_fast $kit_dir/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
 }
 
 set queue_sram      RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -161,6 +164,10 @@ set route_congestion_iterations 100
 set route_clock_ceiling 2.7
 set route_setup_margin  0.0
 set route_hold_margin   0.05
+
+# Repair on the routed database, on its own extraction at both corners.
+set eco_setup_margin    0.05
+set eco_hold_margin     0.05
 
 set antenna_diode        sg13g2_antennanp
 set antenna_iterations   5
