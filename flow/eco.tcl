@@ -31,58 +31,40 @@ set before [timing_line before]
 puts $before
 
 # ------------------------------------------------------------------ repair
-# Every net is keyed by its pins and their places, so that the nets which
-# repair touched lose their wires and are routed again.
-proc net_keys {} {
-  set keys [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
-    }
-    dict set keys [$net getName] [lsort $pins]
-  }
-  return $keys
-}
-
 set clock_cells [get_cells {trunk_* region_root_* leaf_root_* tree_* route_pad_* pix_clk_root hclk_root}]
 set_dont_touch $clock_cells
 
 remove_fillers
-set keys_before [net_keys]
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold  -hold_margin  $eco_hold_margin
 detailed_placement
+global_route -end_incremental
+unset_dont_touch $clock_cells
+puts "cells added by repair: [expr {[llength [$block getInsts]] - $cells_before}]"
 
-set changed 0
-dict for {name pins} [net_keys] {
-  if {![dict exists $keys_before $name] || [dict get $keys_before $name] ne $pins} {
-    set net  [$block findNet $name]
+# A router started on the routed database assigned tracks to every net
+# again while the old wires stayed (355,621 violations after its first
+# pass), and read the jogs to off-grid SRAM and port pins as diagonal wires
+# (DRT-1010). Every signal wire is therefore taken out and routed again on
+# the kept and updated guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr changed
   }
 }
-global_route -end_incremental
-unset_dont_touch $clock_cells
-puts "nets changed by repair: $changed"
 
 # ------------------------------------------------------------------ route
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-if {$changed > 0} {
-  set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-  repair_routed_antennas $route_args
-}
+set route_args [list -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1]
+detailed_route {*}$route_args
+repair_routed_antennas $route_args
 
 write_db $build_dir/5_2_eco.odb
 
@@ -95,6 +77,5 @@ read_spef -corner fast $build_dir/5_2_eco_after.spef
 set handle [open $report_dir/eco_summary.txt w]
 puts $handle $before
 puts $handle [timing_line after]
-puts $handle [format "%-8s %d" "changed" $changed]
 close $handle
 puts [exec cat $report_dir/eco_summary.txt]
