@@ -31,9 +31,15 @@ ci: test place early check-floorplan check-floorplan-bad check-scan check-scan-b
 
 # ---------------------------------------------------------------- sign-off
 # The own checks run on the routed database and its netlist, and the
-# sign-off run writes its figures to runs/signoff.csv.
-signoff: finish check-scan-final check-clocks check-clocks-bad check-four-state-final
-	$(SIGNOFF) --record
+# sign-off run writes its figures to runs/signoff.csv. A failed own check
+# does not hold back the sign-off run, and still fails the target.
+OWN_CHECKS := check-scan-final check-clocks check-clocks-bad check-four-state-final
+
+signoff: finish
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(SIGNOFF) --record || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -37,6 +37,18 @@ port, and hclk at the south edge among the AHB pins. The block's own tree
 latency is part of its port timing, since port budgets count from the mean
 clock arrival at the port registers.
 
+The mean clock arrival at the port registers of the routed block is given
+below for each corner, from the sign-off run of run signoff-1 (both modes
+alike). The chip's clock tree must allow for it.
+
+=========== ============ ============ ============
+Clock       Slow (ns)    Typical (ns) Fast (ns)
+=========== ============ ============ ============
+core_clk    2.537        1.608        1.088
+pix_clk     1.235        0.768        0.499
+hclk        0.836        0.525        0.351
+=========== ============ ============ ============
+
 Each reset must be held low for at least 60 ns. The resets may come in any
 order. In scan test the reset ports drive the flops directly.
 

@@ -11,6 +11,8 @@ commit of its inputs. Timing is at the slow corner (1.08 V, 125 C) with the
 SDC's uncertainty and 5% derates. Before the clock tree, clocks are ideal
 and hold figures mean nothing. Area is standard-cell area without fill.
 Overflow is that of global routing, and a dash marks a stage not reached.
+A commit marked with + had trial edits on top, which the record describes.
+From run r8 on, hold is the worse of the slow and the fast corner.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -27,4 +29,11 @@ route-c17             d57c3d3   routed       -3.870     -269.3     -0.738    0  
 place-c17-scan-pins   77c7add   placement    +0.288     0.000      .         .          .     695,316      place_repair
 cts-5                 374f259   clock tree   +0.002     0.000      -0.046    .          .     .            cts_trees
 route-scan            a44eeaf   routed       -1.421     -35.44     -0.493    0          .     .            route_scan
+r2                    5a5cc63+  clock tree   +0.025     0.000      -0.071    .          .     .            route_balance
+r5                    5a5cc63+  placement    -0.174     -0.298     .         1,868      .     .            route_balance
+r4                    5a5cc63+  clock tree   +0.141     0.000      -0.129    .          .     .            route_balance
+r7                    1ace431   global route -0.125     -0.125     +0.007    0          .     .            route_balance
+r8                    11ee084   global route -0.125     -0.125     +0.020    0          .     .            route_balance
+signoff-1             bf2b6bf   routed       -0.600     -9.442     -0.044    0          0     .            signoff_full
+signoff-1             bf2b6bf   sign-off     -0.577     -5.982     +0.023    0          0     755,093      signoff_full
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
