@@ -103,7 +103,23 @@ and its wire across the lanes are on the path. Repair at the global route
 and in the ECO stage sized and buffered it, and the resizer reported
 makeBufferedNet failures on these drivers (RSZ-0075).
 
-5 Not checked
+5 Second sign-off run
+=====================
+
+With the stale rows removed, ``make signoff`` was run again. Every stage
+was up to date by its stamps, the own checks gave the same lines, and the
+sign-off run on the same database ended as below, with the same setup,
+hold and electrical figures.
+
+::
+
+    SIGNOFF OPEN rlw_engine (not signed off): 27 passed; open: slack, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+The record group is not applicable in a run that writes runs/signoff.csv,
+so the figures were written and not compared.
+
+6 Not checked
 =============
 
 The ECO stage ran one round. The mutant survivors were not proved

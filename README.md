@@ -50,7 +50,10 @@ is frozen (runs/rtl_freeze.rst).
 Run signoff-1 ended in SIGNOFF FAIL: slack and electrical were open, and
 structure, crossings, antenna, clocks and record failed only because their
 rows from run route-scan still stood in `signoff/pending`, with nothing
-failing under them. Those rows are removed. Runs are listed in
+failing under them. Those rows are removed, and a second sign-off run on
+the same database (`make signoff` again, every stage up to date) ended in
+SIGNOFF OPEN with 27 groups passed and only slack and electrical open, at
+the same figures. Runs are listed in
 `runs/runs.rst`. Every miss stands in `signoff/pending` with its figure.
 
 ### Closed
