@@ -92,3 +92,16 @@ max    = 512
 [[goal]]
 figure = "bench_underruns"
 max    = 0
+
+# Outline fixed at RTL freeze: 56% starting utilization of the scan netlist
+# and the seven SRAMs, core width 1.5 times its height (2,023.68 x 1,349.46 um),
+# die 2,039.04 x 1,364.58 um with the core margins
+[[goal]]
+figure = "die_area_um2"
+max    = 2782434
+
+[[goal]]
+figure = "core_aspect"
+value  = "core_width_um / core_height_um"
+min    = 1.49
+max    = 1.51
