@@ -46,3 +46,36 @@ S3   A warp that moves a run's end before its start has no    medium   Such a ru
 S4   A zero-wait register read right after a write returns    medium   Register accesses take one wait state, IDLE stays zero wait  ahb
      the old value
 ==== ======================================================== ======== ============================================================ ==============================
+
+2 Lane search split and per-queue SRAM registers
+================================================
+
+The slack report of run signoff-1 showed the lanes' first stage missing
+setup by 0.577 ns at the slow corner: the capture register at the queue
+SRAM pins drove a 372 fF wire to the lanes, and the same stage held the 16
+column compares and the one-hot select of offset and slope. The change
+keeps the search in the first stage and moves the select into the second,
+copies the active table one cycle later, and gives each queue its own
+address and data registers. A lane feed register was not taken, because it
+adds a cycle to the 10-cycle stage budget that the requirements fix.
+
+The changed sections of this specification were reviewed against the
+requirements by reading only, before the RTL was written. The table gives
+each case worked, its severity, the fix and the test that covers it. Cases
+T1, T3, T4, T6, T9, T10, T11 and T12 showed no fault.
+
+==== ======================================================== ======== ============================================================ ==============================
+Case Failing case                                             Severity Fix                                                          Covered by
+==== ======================================================== ======== ============================================================ ==============================
+T2   In a credit stall the in-order edges of the last word    low      Section 2.1 says the budget holds while the buffer has room  fifo, throughput (latency
+     read wait in the window, past the 10 cycles                                                                                     assertion)
+T5   Read as a mesh-region register, the delayed table copy   high     The active table is on the lane clock, which every captured  every run (table copy and
+     has no enabling wake in mid-panel                                 word wakes. The gating table now places it in the lane       lane clock assertions)
+                                                                       region
+T7   A blank row then a one-beat row could take the table     high     Readiness is a count of finished tables against rows read,   rows, workload (table-of-row
+     of the row before, if readiness cleared at the copy               stated in section 2.5, not a flag that the copy clears        assertion)
+T8   The refill rule of section 2.5 read literally lets the   high     The next table is written only after its copy, as section    workload, rows (next-table
+     interpolator overwrite the next table, or starves rows            2.5 now states                                               write assertion)
+T13  16 compares cannot name 32 segments at 33 columns        medium   Section 2.5 gave the planned 33 columns; the design has 17,  warp, workload (one-hit
+                                                                       whose 16 compares name every segment                         assertion)
+==== ======================================================== ======== ============================================================ ==============================

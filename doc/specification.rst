@@ -75,19 +75,30 @@ builder stops, when the pixel FIFO is full.
 
 The budget from a word's capture register at the SRAM read pins to its
 transitions in the transition buffer is 10 cycles, set by the row-start
-budget with the head timing generator.
+budget with the head timing generator. It holds while the transition buffer
+has room. When it has none, the pixel FIFO is full and the in-order edges
+of the last word read wait in the window for the next word.
 
 =========================================== ======== =======
 Stage                                       Unit     Cycles
 =========================================== ======== =======
-segment search and table entry select       lane     1
-slope multiply                              lane     2
+segment search                              lane     1
+entry select, distance, slope multiply      lane     2
 offset add, round, clamp                    lane     1
 four-edge presort                           sort     1
 window merge, keep and retire               sort     2
 coverage count and transition compaction    merge    2
 transition buffer write                     merge    1
 =========================================== ======== =======
+
+The capture register stands at the SRAM pins, 500 to 700 um from the
+lanes, so the search stage holds only that wire, the queue select and the
+16 column compares, and registers the one-hot segment hit beside the edge.
+The next stage selects the segment's offset and slope from the active table
+and forms the edge's distance from its column while the multiply starts.
+The active table is therefore copied as the first word of a row leaves the
+capture register, so that the last word of the row before still selects
+from its own table.
 
 An edge that arrives in order is kept in the window for one cycle and
 retired in the next, when the next word of its row enters or its row ends.
@@ -137,11 +148,13 @@ follow with no idle cycle.
 
 For each panel row, the row interpolator reads the two bracketing mesh rows
 column by column (two reads for each column), blends them with the weight
-w, and derives each segment's slope with the column reciprocal. At 33
-columns a table takes about 66 reads and under 100 cycles, against the 512
-cycles of a row, so the second table buffer is always ready in time. A
-buffer is refilled only after the last word of its row has passed the lane
-select stage.
+w, and derives each segment's slope with the column reciprocal. At 17
+columns a table takes 34 reads and under 60 cycles, against the 512 cycles
+of a row, so the next table is always ready in time. The next table is
+written only after it has been copied into the active table, which happens
+as the first word of its row leaves the capture register, and a row's first
+word is read only after its table is complete. Tables and rows are counted
+in the same order, so no row can take another row's table.
 
 3 Memories
 ==========
@@ -157,6 +170,12 @@ row queues 0 and 1     RM_IHPSG13_2P_512x32_c2_bm_bist   4     A write, B read  
 mesh store             RM_IHPSG13_1P_512x32_c2_bm_bist   1     read and write      416.64 x 191.34
 pixel FIFO             RM_IHPSG13_2P_256x32_c2_bm_bist   2     A core, B pix_clk   702.83 x 136.97
 ====================== ================================= ===== =================== =================
+
+Each queue has its own write address, write data and read address
+registers, loaded only when that queue is written or read, and placed in
+that queue's channel. One register for both queues drives four macros in
+two channels and broke the macros' 0.595 ns input slew limit at the slow
+corner.
 
 The wrappers tie the BIST inputs low and ``A_DLY`` and ``B_DLY`` high. The
 queue and FIFO bit masks are tied high. The mesh store's bit masks follow the
@@ -236,22 +255,50 @@ of its region's sinks.
 Gate           Region                                                     Enabled while
 ============== ========================================================== =====================================
 u_gate_queue   stream writer, read sequencer, four queue SRAM clocks      a beat waits, a row can be read, a read is in flight
-u_gate_mesh    mesh SRAM, row interpolator, offset table                  a panel start, a free buffer, a table in work, a mesh request
-u_gate_lane    lanes, sort window, coverage merge, buffer write side      a read in the last two cycles, a valid word, a held mark
+u_gate_mesh    mesh SRAM, row interpolator, next offset table             a panel start, a free buffer, a table in work, a mesh request
+u_gate_lane    lanes, active offset table, sort window, coverage merge,   a read in the last two cycles, a valid word, a held mark
+               buffer write side
 u_gate_raster  buffer read side, word builder, FIFO write side and SRAMs  buffer not empty or a row open, and FIFO room
 ============== ========================================================== =====================================
 
 Each enable is a flop in ``rlw_clock_control`` loaded from wake signals that
-are themselves flops, so the enable path is a flop and a wire. The gate
-latches its enable about 1.0 ns after the root while the enable flop
-launches at about 2.4 ns, so the path loses 1.4 ns of the period and keeps
-over 5 ns of slack. A wake signal high in a cycle means that its region has
-work, or must capture a valid input, in the next cycle. The flags behind
-the wakes that other regions raise (skid occupancy, credit counts, table
-ready flags, request synchronizers, the synchronized FIFO read pointer) are
-held on the ungated clock. Events that leave a gated region are sent as
-toggles or counts, never as one-cycle pulses, because a stopped region
-holds its flops.
+are themselves flops, so the enable path is a flop and a wire. A wake signal
+high in a cycle means that its region has work, or must capture a valid
+input, in the next cycle. The flags behind the wakes that other regions
+raise (skid occupancy, credit counts, table ready flags, request
+synchronizers, the synchronized FIFO read pointer) are held on the ungated
+clock. Events that leave a gated region are sent as toggles or counts, never
+as one-cycle pulses, because a stopped region holds its flops.
+
+The enable is checked for setup at the gate's clock pin, which the trunk
+reaches about 1.0 ns after the root. The enable flop is a leaf of the
+ungated tree and launches 1.5 to 1.9 ns later, so the enable path loses the
+difference of the two latencies from the period. The budget below takes the
+worst difference that the clock targets allow, a flop at the 2.7 ns
+insertion limit against a gate at 0.8 ns. The check also takes the gate's
+clock at its early arrival, which the 5% derates place 0.08 ns before its
+late arrival at 0.8 ns. The gate's setup is the largest entry of the
+``GATE`` setup tables of ``sg13g2_slgcp_1`` in the kit's slow-corner
+Liberty for a ``GATE`` slew up to 1.26 ns, over every clock slew. The
+enable path budget at the slow corner is derived in the table below.
+
+============================================================ ==========
+Term                                                         Time (ns)
+============================================================ ==========
+``core_clk`` period                                          8.695
+launch-to-gate latency difference (2.7 less 0.8)             -1.900
+early derate on the gate's clock (0.8 x (1 - 0.95 / 1.05))   -0.076
+``sg13g2_slgcp_1`` setup, slow corner                        -0.528
+setup uncertainty                                            -0.261
+enable path budget (clock-to-output and wire)                5.930
+============================================================ ==========
+
+The reconvergence credit for the shared trunk root is about 0.02 ns and
+is left out. The trunk report (``scripts/trunk_report.tcl``) gives each
+gate's setup slack at the slow corner with the budget and the enable path
+delay of its worst path, and its hold slack at the fast corner. A budget
+below 5.930 ns means that a latency or the ``GATE`` slew is outside what the
+table assumes.
 
 Below the regional gates, synthesis adds a leaf clock gate for every group
 of 16 or more flops that share a load enable (table entries, captured

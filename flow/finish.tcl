@@ -7,13 +7,8 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
-read_liberty $cell_lib_slow
-foreach lib $sram_libs_slow {
-  read_liberty $lib
-}
-read_db $build_dir/5_2_eco.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
+source flow/corners.tcl
+read_stage $build_dir/5_2_eco.odb {slow fast}
 
 # ------------------------------------------------------------------ supplies
 # Fill cells and antenna diodes came after the grid, so every supply pin is
@@ -37,6 +32,7 @@ if {$unconnected > 0} {
 }
 
 # ------------------------------------------------------------------ write
+restore_layer_rc
 write_db      $build_dir/6_final.odb
 write_def     $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
@@ -58,22 +54,15 @@ exec strm2gds $build_dir/6_final.def $build_dir/6_final.gds \
   >& $report_dir/finish_stream.log
 
 # ------------------------------------------------------------------ extracted timing
-# Slow-corner cells on the kit's nominal extraction rules, which hold one
-# model only. Extraction comes after the database is written, since it
-# drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/6_final.spef
-read_spef  $build_dir/6_final.spef
+# Extraction comes after the database is written, since it drops the
+# router's patches. The typical SPEF is for the hand-off views.
+write_corner_spefs $build_dir/6_final {slow typ fast}
+read_corner_spefs  $build_dir/6_final {slow fast}
 
 report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/final_setup.txt
 report_checks -path_delay min -group_path_count $report_paths -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/final_hold.txt
 
-set handle [open $report_dir/final_summary.txt w]
-puts $handle [format "%-16s %10.3f" "wns (ns)"  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $handle [format "%-16s %10.3f" "tns (ns)"  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $handle [format "%-16s %10.3f" "hold (ns)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-close $handle
-puts [exec cat $report_dir/final_summary.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+write_stage_summary $report_dir/final_summary.txt

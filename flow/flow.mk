@@ -34,13 +34,13 @@ STAMPS := $(RLW_BUILD)/stamps
 INPUTS_synth         := flow/synth.tcl $(FLOW_SETTINGS) $(RLW_DESIGN_JSON) $(FLOW_RTL)
 INPUTS_floorplan     := flow/floorplan.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_pdn           := flow/pdn.tcl $(FLOW_SETTINGS)
-INPUTS_place         := flow/place.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_cts           := flow/cts.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_clock_balance := flow/clock_balance.tcl flow/route_setup.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_global_route  := flow/global_route.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_route         := flow/route.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_eco           := flow/eco.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_finish        := flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_place         := flow/place.tcl flow/corners.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_cts           := flow/cts.tcl flow/corners.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_clock_balance := flow/clock_balance.tcl flow/corners.tcl flow/route_setup.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_global_route  := flow/global_route.tcl flow/corners.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_route         := flow/route.tcl flow/corners.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_eco           := flow/eco.tcl flow/corners.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_finish        := flow/finish.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 
 .PHONY: FORCE
 FORCE:
@@ -85,7 +85,7 @@ $(RLW_BUILD)/5_2_eco.odb: $(RLW_BUILD)/5_route.odb $(STAMPS)/eco.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/5_2_eco.log flow/eco.tcl
 
 # ------------------------------------------------------------------ final database and GDS
-$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final.spef &: $(RLW_BUILD)/5_2_eco.odb $(STAMPS)/finish.sha256
+$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final_slow.spef &: $(RLW_BUILD)/5_2_eco.odb $(STAMPS)/finish.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # ------------------------------------------------------------------ clock report
@@ -135,7 +135,7 @@ check-scan-bad: $(RLW_BUILD)/3_place.odb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: views
-views: $(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.spef
+views: $(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final_slow.spef
 	for corner in $(VIEW_CORNERS); do \
 	  RLW_CORNER=$$corner $(OPENROAD) -log $(FLOW_LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
 	done

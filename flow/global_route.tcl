@@ -7,8 +7,9 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
+source flow/corners.tcl
 source flow/route_setup.tcl
-read_corners $build_dir/4_1_balance.odb
+read_stage $build_dir/4_1_balance.odb {slow fast}
 
 # ------------------------------------------------------------------ global route
 route_layers

@@ -7,20 +7,8 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
-read_liberty $cell_lib_slow
-foreach lib $sram_libs_slow {
-  read_liberty $lib
-}
-read_db $build_dir/2_2_pdn.odb
-read_sdc $func_sdc
-
-set_dont_use [get_lib_cells [concat $synth_dont_use $flop_dont_use]]
-
-foreach {layer resistance capacitance} $layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
-set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
+source flow/corners.tcl
+read_stage $build_dir/2_2_pdn.odb {slow} 0
 
 set_routing_layers -signal $route_min_layer-$route_max_layer
 foreach {layer adjustment} $place_adjustment {
@@ -36,6 +24,45 @@ if {$place_routability} {
   lappend place_args -routability_driven
 }
 global_placement {*}$place_args
+
+# ------------------------------------------------------------------ SRAM input registers
+# A register that drives only SRAM inputs goes to the centre of its pins,
+# which puts each queue's address and data registers in that queue's channel.
+# Left to the placer, the shared ones sat between channels and broke the
+# macros' input slew limit.
+set block [ord::get_db_block]
+set sram_registers 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Q]
+  if {![[$inst getMaster] isSequential] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set macro_pins {}
+  set other_loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    } else {
+      incr other_loads
+    }
+  }
+  if {[llength $macro_pins] == 0 || $other_loads > 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $macro_pins {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $macro_pins]}] [expr {$sum_y / [llength $macro_pins]}]
+  incr sram_registers
+}
+puts "registers moved to their SRAM pins: $sram_registers"
 
 if {$place_after_global ne ""} {
   source $place_after_global

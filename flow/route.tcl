@@ -7,13 +7,8 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
-read_liberty $cell_lib_slow
-foreach lib $sram_libs_slow {
-  read_liberty $lib
-}
-read_db $build_dir/5_1_grt.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
+source flow/corners.tcl
+read_stage $build_dir/5_1_grt.odb {slow}
 
 # ------------------------------------------------------------------ fill
 # The kit's fill cells go in before detailed routing, where they route clean.

@@ -24,8 +24,14 @@ set func_sdc        constraints/rlw_engine.func.sdc
 set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib_slow   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib_fast   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Cell timing comes from the open flow's copies of the kit's Liberty
+# (revision 0.1.3), which sign-off reads. The kit's own revision 0.1.4 timed
+# the same routed path about 1.5% slower.
+set cell_lib_dir    [from_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
+set cell_lib_slow   $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_typ    $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib_fast   $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 set sram_cells {
   RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -34,12 +40,18 @@ set sram_cells {
 }
 set sram_lefs       {}
 set sram_libs_slow  {}
+set sram_libs_typ   {}
 set sram_libs_fast  {}
 foreach cell $sram_cells {
   lappend sram_lefs      $kit_dir/sg13g2_sram/lef/$cell.lef
   lappend sram_libs_slow $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+  lappend sram_libs_typ  $kit_dir/sg13g2_sram/lib/${cell}_typ_1p20V_25C.lib
   lappend sram_libs_fast $kit_dir/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
 }
+
+# Capacitance scale of each corner on the kit's nominal extraction, as
+# sign-off extracts the slow corner at maximum and the fast at minimum RC.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 
 set queue_sram      RM_IHPSG13_2P_512x32_c2_bm_bist
 set fifo_sram       RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -74,9 +86,9 @@ set core_utilization  0.56
 set core_aspect       1.5
 set scan_flop_area    63.5
 
-# Core {width height} in um, fixed at RTL freeze. Empty sizes the core from
-# the synthesized area.
-set core_outline      [from_env RLW_CORE_OUTLINE {}]
+# Core {width height} in um, fixed at RTL freeze from the scan netlist's
+# area at 56%. Empty sizes the core from the synthesized area.
+set core_outline      [from_env RLW_CORE_OUTLINE {2023.68 1349.46}]
 set core_margin_x     7.68
 set core_margin_y     7.56
 

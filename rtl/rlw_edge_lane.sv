@@ -40,60 +40,57 @@ module rlw_edge_lane
 
   // ---------------------------------------------------------------- E1 segment search
   // X[c] = c * COL_PITCH rises with c, so the compares form a thermometer
-  // and exactly one segment is hit: the last c with X[c] <= x.
-  logic [SEGMENTS-1:0]     above;
-  logic [SEGMENTS-1:0]     hit;
-  logic [SEGMENT_BITS-1:0] segment;
-  logic [OFFSET_BITS-1:0]  offset_select;
-  logic [SLOPE_BITS-1:0]   slope_select;
+  // and exactly one segment is hit: the last c with X[c] <= x. The stage
+  // holds only the wire from the capture register and the compares.
+  logic [SEGMENTS-1:0] above;
+  logic [SEGMENTS-1:0] hit;
 
   always_comb begin
     above[0] = 1'b1;
     for (int column = 1; column < SEGMENTS; column++) begin
       above[column] = COLUMN_X_BITS'(edge_in) >= column_x[column];
     end
-
     hit = above & ~{1'b0, above[SEGMENTS-1:1]};
+  end
 
+  logic [X_BITS-1:0]   edge_e1;
+  logic [SEGMENTS-1:0] hit_e1;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_e1 <= '0;
+      hit_e1  <= '0;
+    end else begin
+      edge_e1 <= edge_in;
+      hit_e1  <= hit;
+    end
+  end
+
+  // ---------------------------------------------------------------- E2 select and distance
+  // X[s] is formed again from s and the pitch, which is cheaper than a
+  // third select. It never exceeds x, so 16 bits hold it.
+  logic [SEGMENT_BITS-1:0] segment;
+  logic [OFFSET_BITS-1:0]  offset_select;
+  logic [SLOPE_BITS-1:0]   slope_select;
+  logic [X_BITS-1:0]       column_e1;
+
+  always_comb begin
     segment       = '0;
     offset_select = '0;
     slope_select  = '0;
     for (int column = 0; column < SEGMENTS; column++) begin
-      segment       = segment | ({SEGMENT_BITS{hit[column]}} & SEGMENT_BITS'(column));
-      offset_select = offset_select | ({OFFSET_BITS{hit[column]}} & segment_offset[column]);
-      slope_select  = slope_select | ({SLOPE_BITS{hit[column]}} & segment_slope[column]);
+      segment       = segment | ({SEGMENT_BITS{hit_e1[column]}} & SEGMENT_BITS'(column));
+      offset_select = offset_select | ({OFFSET_BITS{hit_e1[column]}} & segment_offset[column]);
+      slope_select  = slope_select | ({SLOPE_BITS{hit_e1[column]}} & segment_slope[column]);
     end
   end
 
-  logic [X_BITS-1:0]       edge_e1;
-  logic [SEGMENT_BITS-1:0] segment_e1;
-  logic [OFFSET_BITS-1:0]  offset_e1;
-  logic [SLOPE_BITS-1:0]   slope_e1;
+  assign column_e1 = X_BITS'(segment * col_pitch);
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      edge_e1    <= '0;
-      segment_e1 <= '0;
-      offset_e1  <= '0;
-      slope_e1   <= '0;
-    end else begin
-      edge_e1    <= edge_in;
-      segment_e1 <= segment;
-      offset_e1  <= offset_select;
-      slope_e1   <= slope_select;
-    end
-  end
-
-  // ---------------------------------------------------------------- E2 distance
-  // X[s] is formed again from s and the pitch, which is cheaper than a
-  // third select. It never exceeds x, so 16 bits hold it.
-  logic [X_BITS-1:0]      column_e1;
   logic [X_BITS-1:0]      edge_e2;
   logic [X_BITS-1:0]      distance_e2;
   logic [OFFSET_BITS-1:0] offset_e2;
   logic [SLOPE_BITS-1:0]  slope_e2;
-
-  assign column_e1 = X_BITS'(segment_e1 * col_pitch);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,8 +101,8 @@ module rlw_edge_lane
     end else begin
       edge_e2     <= edge_e1;
       distance_e2 <= edge_e1 - column_e1;
-      offset_e2   <= offset_e1;
-      slope_e2    <= slope_e1;
+      offset_e2   <= offset_select;
+      slope_e2    <= slope_select;
     end
   end
 

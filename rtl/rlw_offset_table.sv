@@ -60,9 +60,10 @@ module rlw_offset_table
   end
 
   // ---------------------------------------------------------------- active table
-  // Copied from the next table in the lane region when the first word of a
-  // row is captured. The word before it leaves the capture register at the
-  // same edge, so each word sees the table of its own row.
+  // Copied from the next table in the lane region as the first word of a
+  // row leaves the capture register. The word before it leaves the search
+  // stage at the same edge, so each word selects from the table of its own
+  // row.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_offset <= '0;
@@ -81,7 +82,7 @@ module rlw_offset_table
     else $error("table copied before the interpolator finished it");
 
   assert property (@(posedge core_clk) disable iff (!rst_n)
-                   !capture_valid || capture_row == copy_count - 2'd1)
+                   !$past(capture_valid) || $past(capture_row) == copy_count - 2'd1)
     else $error("word selects a table that is not the table of its row");
 
   assert property (@(posedge core_clk) disable iff (!rst_n)

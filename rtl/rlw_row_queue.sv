@@ -10,8 +10,8 @@ module rlw_row_queue
   input  logic                   rst_n,
 
   input  logic [1:0]             write_enable,
-  input  logic [8:0]             write_address,
-  input  logic [63:0]            write_data,
+  input  logic [1:0][8:0]        write_address,
+  input  logic [1:0][63:0]       write_data,
   input  logic [1:0]             queue_filled,
   input  logic [1:0][8:0]        queue_last_address,
   output logic [1:0]             queue_drained,
@@ -38,51 +38,51 @@ module rlw_row_queue
   // Each queue is two macros side by side, the low half holding bits 31:0
   // and the high half bits 63:32.
   logic [1:0]        read_enable;
-  logic [8:0]        read_address;
+  logic [1:0][8:0]   read_address;
   logic [1:0][31:0]  sram_low;
   logic [1:0][31:0]  sram_high;
 
   rlw_sram_2p512x32 u_queue0_low (
     .write_clk     (queue_clk),
     .write_enable  (write_enable[0]),
-    .write_address (write_address),
-    .write_data    (write_data[31:0]),
+    .write_address (write_address[0]),
+    .write_data    (write_data[0][31:0]),
     .read_clk      (queue_clk),
     .read_enable   (read_enable[0]),
-    .read_address  (read_address),
+    .read_address  (read_address[0]),
     .read_data     (sram_low[0])
   );
 
   rlw_sram_2p512x32 u_queue0_high (
     .write_clk     (queue_clk),
     .write_enable  (write_enable[0]),
-    .write_address (write_address),
-    .write_data    (write_data[63:32]),
+    .write_address (write_address[0]),
+    .write_data    (write_data[0][63:32]),
     .read_clk      (queue_clk),
     .read_enable   (read_enable[0]),
-    .read_address  (read_address),
+    .read_address  (read_address[0]),
     .read_data     (sram_high[0])
   );
 
   rlw_sram_2p512x32 u_queue1_low (
     .write_clk     (queue_clk),
     .write_enable  (write_enable[1]),
-    .write_address (write_address),
-    .write_data    (write_data[31:0]),
+    .write_address (write_address[1]),
+    .write_data    (write_data[1][31:0]),
     .read_clk      (queue_clk),
     .read_enable   (read_enable[1]),
-    .read_address  (read_address),
+    .read_address  (read_address[1]),
     .read_data     (sram_low[1])
   );
 
   rlw_sram_2p512x32 u_queue1_high (
     .write_clk     (queue_clk),
     .write_enable  (write_enable[1]),
-    .write_address (write_address),
-    .write_data    (write_data[63:32]),
+    .write_address (write_address[1]),
+    .write_data    (write_data[1][63:32]),
     .read_clk      (queue_clk),
     .read_enable   (read_enable[1]),
-    .read_address  (read_address),
+    .read_address  (read_address[1]),
     .read_data     (sram_high[1])
   );
 
@@ -152,14 +152,15 @@ module rlw_row_queue
       issue_first   <= 1'b0;
       issue_last    <= 1'b0;
     end else begin
-      read_address <= read_pointer;
       issue_row    <= row_count;
       issue_first  <= row_first;
       issue_last   <= row_last;
       read_enable  <= '0;
 
+      // Each queue keeps its own read address register in its channel.
       if (read_issue) begin
-        read_enable[read_queue] <= 1'b1;
+        read_enable[read_queue]  <= 1'b1;
+        read_address[read_queue] <= read_pointer;
         reserved                <= reserved + (row_last ? CREDIT_BITS'(2) : CREDIT_BITS'(1));
         if (row_last) begin
           queue_drained[read_queue] <= ~queue_drained[read_queue];
@@ -182,6 +183,7 @@ module rlw_row_queue
   logic             stage_first;
   logic             stage_last;
   logic             capture_queue;
+  logic             capture_first;
   logic [1:0][31:0] capture_low;
   logic [1:0][31:0] capture_high;
 
@@ -195,6 +197,7 @@ module rlw_row_queue
       capture_valid <= 1'b0;
       capture_queue <= 1'b0;
       capture_row   <= '0;
+      capture_first <= 1'b0;
       capture_last  <= 1'b0;
       capture_low   <= '0;
       capture_high  <= '0;
@@ -207,6 +210,7 @@ module rlw_row_queue
       capture_valid <= stage_valid;
       capture_queue <= stage_queue;
       capture_row   <= stage_row;
+      capture_first <= stage_first;
       capture_last  <= stage_last;
       capture_low   <= sram_low;
       capture_high  <= sram_high;
@@ -220,8 +224,10 @@ module rlw_row_queue
   assign capture_keep[0] = capture_word[31:16] > capture_word[15:0];
   assign capture_keep[1] = capture_word[63:48] > capture_word[47:32];
 
-  // The active table is loaded as the first word of a row is captured.
-  assign table_copy = stage_valid & stage_first;
+  // The lanes select table entries one stage after the search, so the
+  // active table is loaded as the first word of a row leaves the capture
+  // register.
+  assign table_copy = capture_valid & capture_first;
 
   // ---------------------------------------------------------------- wake
   assign lane_feed_wake = (|read_enable) | stage_valid | capture_valid;
@@ -233,8 +239,12 @@ module rlw_row_queue
     else $error("read sequencer holds more transition slots than exist");
 
   assert property (@(posedge core_clk) disable iff (!rst_n)
-                   !stage_valid || (queue_clock_on && lane_clock_on))
-    else $error("queue word read while its capture or the table copy has no clock edge");
+                   !stage_valid || queue_clock_on)
+    else $error("queue word read while its capture register has no clock edge");
+
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   !table_copy || lane_clock_on)
+    else $error("table copy while the lane clock stops");
 
   assert property (@(posedge core_clk) disable iff (!rst_n)
                    !capture_valid || queue_clock_on)

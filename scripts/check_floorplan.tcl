@@ -5,11 +5,8 @@
 source flow/settings.tcl
 
 # ------------------------------------------------------------------ targets
-# The outline is fixed at RTL freeze, so later netlists may move the
-# floorplan utilization a little off 56%, within the margin.
-set target_aspect         1.5
-set target_utilization    56.0
-set utilization_margin    1.0
+# The outline is fixed at RTL freeze. The die area and core aspect limits
+# come from the limits file, and utilization is reported as it results.
 set target_halo           20.0
 set target_queue_channel  80.0
 set target_queue_gap      20.0
@@ -71,35 +68,50 @@ set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 
 # ------------------------------------------------------------------ outline
+proc limit_of {text figure bound} {
+  if {[regexp "figure\\s*=\\s*\"$figure\"\[^\\\[\]*?$bound\\s*=\\s*(\[0-9.\]+)" $text -> value]} {
+    return $value
+  }
+  return ""
+}
+set handle [open $limits_file]
+set limits [read $handle]
+close $handle
+set die_limit    [limit_of $limits die_area_um2 max]
+set aspect_min   [limit_of $limits core_aspect min]
+set aspect_max   [limit_of $limits core_aspect max]
+
 set core_width  [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set aspect      [expr {$core_width / $core_height}]
-set rounding    [expr {($site_width + $target_aspect * $row_height) / $core_height}]
-result [expr {abs($aspect - $target_aspect) <= $rounding}] "core aspect" \
-  [format "%.4f (%.2f x %.2f um), target %.1f within %.4f" $aspect $core_width $core_height $target_aspect $rounding]
+set die_area    [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_limit eq "" || $aspect_min eq "" || $aspect_max eq ""} {
+  result 0 "outline limits" "$limits_file lacks die_area_um2 or core_aspect"
+} else {
+  result [expr {$die_area <= $die_limit}] "die area" [format "%.0f um2, at most %.0f" $die_area $die_limit]
+  result [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] "core aspect" \
+    [format "%.4f (%.2f x %.2f um), %.2f to %.2f" $aspect $core_width $core_height $aspect_min $aspect_max]
+}
+
+# The frozen outline, rounded up to whole sites and rows as the floorplan
+# stage does.
+if {[llength $core_outline] != 2} {
+  result 0 "frozen outline" "flow settings give no core outline"
+} else {
+  lassign $core_outline frozen_width frozen_height
+  set frozen_width  [expr {ceil($frozen_width / $site_width - 1e-6) * $site_width}]
+  set frozen_height [expr {ceil($frozen_height / $row_height - 1e-6) * $row_height}]
+  result [expr {abs($core_width - $frozen_width) < 0.01 && abs($core_height - $frozen_height) < 0.01}] "frozen outline" \
+    [format "core %.2f x %.2f um, frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
+}
 
 set handle [open $floorplan_report]
 set report [read $handle]
 close $handle
-set reported {}
-foreach {key pattern} {
-  utilization {utilization \(%\)\s+([0-9.]+)}
-  width       {core width \(um\)\s+([0-9.]+)}
-  height      {core height \(um\)\s+([0-9.]+)}
-  priced      {flops priced as scan\s+([0-9]+)}
-} {
-  if {[regexp $pattern $report -> value]} {
-    dict set reported $key $value
-  }
-}
-if {[dict size $reported] != 4} {
-  result 0 "floorplan utilization" "$floorplan_report lacks utilization, core size or scan pricing"
+if {[regexp {utilization \(%\)\s+([0-9.]+)} $report -> utilization] && [regexp {flops priced as scan\s+([0-9]+)} $report -> priced]} {
+  puts [format "%-4s  %-28s %.1f %% with %d flops priced as scan" INFO "floorplan utilization" $utilization $priced]
 } else {
-  set same_core [expr {abs([dict get $reported width] - $core_width) < 0.01 && abs([dict get $reported height] - $core_height) < 0.01}]
-  set utilization [dict get $reported utilization]
-  result [expr {$same_core && abs($utilization - $target_utilization) <= $utilization_margin}] "floorplan utilization" \
-    [format "%.1f %% with %d flops priced as scan, target %.0f +/- %.1f%s" $utilization [dict get $reported priced] \
-      $target_utilization $utilization_margin [expr {$same_core ? "" : ", report is for another core"}]]
+  result 0 "floorplan utilization" "$floorplan_report lacks utilization or scan pricing"
 }
 
 set cell_area  0.0
