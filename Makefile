@@ -33,7 +33,7 @@ ci: test place early check-floorplan check-floorplan-bad check-scan check-scan-b
 # The own checks run on the routed database and its netlist, and the
 # sign-off run writes its figures to runs/signoff.csv. A failed own check
 # does not hold back the sign-off run, and still fails the target.
-OWN_CHECKS := check-scan-final check-clocks check-clocks-bad check-four-state-final
+OWN_CHECKS := check-floorplan check-scan-final check-clocks check-clocks-bad check-trunk check-trunk-bad check-four-state-final
 
 signoff: finish
 	status=0; \

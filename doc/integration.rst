@@ -6,71 +6,193 @@
 Run-Length Warp Engine: Integration Notes
 ==========================================
 
-1 Views
+1 Block
 =======
 
-The block is delivered as the views below, all built by ``make`` from the
-repository.
+``rlw_engine`` is one flat hard block on IHP SG13G2 with seven SRAM macros,
+a die of 2,039.04 x 1,364.58 um and 247 pins. Figures marked *trial* come
+from run signoff-1 re-finished with sign-off RC, and figures marked
+*signoff-1* from the sign-off of run signoff-1. Both will be replaced by the
+final run. The block is not signed off, so its views are for floorplanning
+and early chip timing only.
 
-=================== =========================================== =====================
-View                File                                        Made by
-=================== =========================================== =====================
-layout              build/rlw_engine/6_final.gds                flow/finish.tcl
-abstract            build/rlw_engine/6_final.lef                flow/finish.tcl
-netlist             build/rlw_engine/6_final.v                  flow/finish.tcl
-parasitics          build/rlw_engine/6_final.spef               flow/finish.tcl
-constraints         constraints/rlw_engine.func.sdc, .shift.sdc  hand-written
-timing models       one Liberty view for each corner            a session per corner
-=================== =========================================== =====================
-
-Each timing view must be written in a session with one corner loaded,
-because with several corners the fast view takes the slow corner's
-clock-to-output and hides hold misses at the chip level.
-
-2 Clocks and resets
-===================
-
-The three clocks are unrelated and must stay so at the chip level, so that
-the block's bounded crossings remain the only paths between them. core_clk
-enters at the north edge midpoint, pix_clk at the east edge beside the pixel
-port, and hclk at the south edge among the AHB pins. The block's own tree
-latency is part of its port timing, since port budgets count from the mean
-clock arrival at the port registers.
-
-The mean clock arrival at the port registers of the routed block is given
-below for each corner, from the sign-off run of run signoff-1 (both modes
-alike). The chip's clock tree must allow for it.
-
-=========== ============ ============ ============
-Clock       Slow (ns)    Typical (ns) Fast (ns)
-=========== ============ ============ ============
-core_clk    2.537        1.608        1.088
-pix_clk     1.235        0.768        0.499
-hclk        0.836        0.525        0.351
-=========== ============ ============ ============
-
-Each reset must be held low for at least 60 ns. The resets may come in any
-order. In scan test the reset ports drive the flops directly.
-
-3 Power
-=======
-
-The supply pins are TopMetal1 straps, VDD and VSS. TopMetal2 is left to the
-chip. The block's static IR-drop limit is 3% of the supply on each rail,
-measured from its own pins, so the chip grid's drop to those pins comes on
-top and must be budgeted by the chip.
-
-4 Scan
+2 Pins
 ======
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 5 on core_clk,
-chain 6 on pix_clk and chain 7 on hclk. ``scan_en`` and ``test_mode`` must be
-static in each mode. The chain order is in the scan report of the placement
-stage.
+The signal pins are listed below by edge and layer, with pin centres from
+the die origin at the lower left. Metal2 pins are 0.20 x 0.72 um and Metal3
+pins 0.72 x 0.20 um.
 
-5 Status
+====== ====== ========================================================= ====== ===== ================
+Edge   Layer  Ports                                                     Dir    Bits  Position (um)
+====== ====== ========================================================= ====== ===== ================
+north  Metal2 core_clk, core_rst_n, scan_en, test_mode                  in     4     x 1019.0-1021.0
+north  Metal2 scan_in[7:0]                                              in     8     x 1162.1-1168.8
+north  Metal2 scan_out[7:0]                                             out    8     x 870.2-877.0
+west   Metal3 s_axis_tdata[63:0], s_axis_tvalid, s_axis_tlast           in     66    y 570.8-1085.7
+west   Metal3 s_axis_tready                                             out    1     y 1084.0
+east   Metal3 pix_clk, pix_rst_n, pix_ready                             in     3     y 653.9-686.7
+east   Metal3 pix_data[63:0], pix_valid, pix_row_start                  out    66    y 654.8-711.1
+south  Metal2 hclk, hresetn, hsel, haddr, htrans, hwrite, hsize,        in     54    x 1534.6-1618.1
+              hwdata, hready
+south  Metal2 hrdata[31:0], hreadyout, hresp, irq                       out    35    x 1535.5-1613.3
+====== ====== ========================================================= ====== ===== ================
+
+The supply pins VDD and VSS are on TopMetal1 (section 6). TopMetal2 is left
+entirely to the chip.
+
+3 Clocks and port budgets
+=========================
+
+The three clocks are unrelated and must stay so at the chip, so that the
+block's synchronized crossings remain the only paths between them. Each
+clock has its own tree, and ``core_clk`` runs through a trunk to four
+regional clock gates. Port delays count from the mean clock arrival at the
+block's port registers, which the chip's clock tree must allow for. Both
+latencies are given below for each corner. The insertion delay covers every
+sink, SRAM clock pins included, and was measured on the trial database with
+one corner loaded per session. All are late arrivals with the 5% derate.
+
+=========== ================================ ============== ============== ==============
+Clock       Latency                          Slow (ns)      Typical (ns)   Fast (ns)
+=========== ================================ ============== ============== ==============
+core_clk    insertion, 5,008 sinks (trial)   2.362-3.015    1.497-1.927    1.016-1.326
+core_clk    port register mean (signoff-1)   2.537          1.608          1.088
+pix_clk     insertion, 262 sinks (trial)     1.219-1.458    0.775-0.912    0.501-0.606
+pix_clk     port register mean (signoff-1)   1.235          0.768          0.499
+hclk        insertion, 240 sinks (trial)     0.852-0.916    0.535-0.580    0.356-0.388
+hclk        port register mean (signoff-1)   0.836          0.525          0.351
+=========== ================================ ============== ============== ==============
+
+The block was closed to the port budgets below in functional mode. Every
+minimum input and output delay is 0 ns, each input is driven by
+``sg13g2_buf_4`` and each output sees 20 fF. In shift mode every clock is
+40 ns and every port's budget is 12 ns.
+
+========= =========== ============ ====================================================
+Clock     Input (ns)  Output (ns)  Ports
+========= =========== ============ ====================================================
+core_clk  3.9         3.9          s_axis_tdata, s_axis_tvalid, s_axis_tlast,
+                                   s_axis_tready
+core_clk  2.609       2.609        scan_in[5:0], scan_out[5:0], scan_en, test_mode
+pix_clk   4.5         5.0          pix_ready, pix_data, pix_valid, pix_row_start
+pix_clk   3.0         3.0          scan_in[6], scan_out[6]
+hclk      11.0        11.0         hsel, haddr, htrans, hwrite, hsize, hwdata, hready,
+                                   hrdata, hreadyout, hresp, irq
+hclk      6.0         6.0          scan_in[7], scan_out[7]
+========= =========== ============ ====================================================
+
+4 Resets
 ========
 
-The status of each target and the list of open items are in the README and
-in signoff/pending. A view built from a database that is not signed off is
-for floorplanning only.
+Each clock domain has its own active-low reset (``core_rst_n``,
+``pix_rst_n``, ``hresetn``). A reset is asserted asynchronously and released
+inside the block through a two-flop synchronizer in its own domain, so the
+chip needs no synchronizer of its own. Each reset must be held low for at
+least 60 ns in functional mode. The resets may be asserted alone or
+together, in any order and at any time. Inside the block the path from each
+reset port is constrained to 8.6 ns. In scan test (``test_mode`` high) the
+reset ports drive the flops' resets directly and must be held high during
+shift.
+
+5 Scan
+======
+
+Every flop is a scan flop. Each chain shifts on its own clock pin at up to
+25 MHz, with ``scan_en`` and ``test_mode`` both high, and no chain crosses a
+clock. The chains of run signoff-1 are listed below. Chain order is in
+``build/rlw_engine/reports/scan_chains.txt``.
+
+======= ======================== ========== =======
+Chain   Ports                    Clock      Flops
+======= ======================== ========== =======
+0 to 5  scan_in[i], scan_out[i]  core_clk   833, 833, 833, 832, 833, 833
+6       scan_in[6], scan_out[6]  pix_clk    260
+7       scan_in[7], scan_out[7]  hclk       240
+======= ======================== ========== =======
+
+6 Power
+=======
+
+The supply pins are 27 VDD and 27 VSS straps on TopMetal1, 2.2 um wide and
+1,350.31 um long, alternating 37.8 um apart from a first VSS centre at
+x 21.3 um. The chip must connect every strap. Inside, the Metal1 rails tie
+straight up to them, and Metal5 straps over each SRAM join its Metal4
+supply pins, VDDARRAY included.
+
+The static IR-drop limit is 3% per rail for the block, measured from its
+own TopMetal1 pins with ideal supplies. The chip's grid drop to those pins
+adds to it and must fit in the chip's own share. The measured drop is given
+below (signoff-1).
+
+====== ========= ========== ==========
+Rail   Drop (%)  Drop (mV)  Limit (%)
+====== ========= ========== ==========
+VSS    0.147     1.76       3
+VDD    0.081     0.97       3
+====== ========= ========== ==========
+
+The block carries no metal fill, and its DRC does not judge density, so
+density must be checked by the chip after its own fill.
+
+7 SRAM models
+=============
+
+The block contains the kit's SRAMs: four RM_IHPSG13_2P_512x32_c2_bm_bist,
+one RM_IHPSG13_1P_512x32_c2_bm_bist and two RM_IHPSG13_2P_256x32_c2_bm_bist.
+Their models and the figures that rest on them are listed below.
+
+=================== =================================== ============================================
+Model               Used for                            Standing of the figures
+=================== =================================== ============================================
+Liberty timing      setup and hold at every corner      the kit's slow, typical and fast views
+Liberty power       power (24.45 mW, signoff-1)         estimate, typical corner only
+Liberty power       static IR drop (section 6)          estimate, rests on the power above
+LEF                 placement, routing, abstract view   abstract of the macro
+GDS                 layout view                         not checked inside by DRC or LVS
+=================== =================================== ============================================
+
+The kit's fast SRAM Liberty is characterized at -55 C, while the standard
+cells' fast corner is at -40 C.
+
+8 Views
+=======
+
+``make views`` writes the hand-off views into ``build/rlw_engine/views``
+from the final database. The views are listed below.
+
+================ ============================================= ==============================================
+View             File                                          Note
+================ ============================================= ==============================================
+layout           rlw_engine.gds                                standard cells and SRAMs from the kit's GDS
+abstract         rlw_engine.lef                                obstructions kept clear around the pins
+netlist          rlw_engine.v, rlw_engine_pg.v                 without and with supply pins
+parasitics       rlw_engine_slow.spef, _typ.spef, _fast.spef   capacitance 1.12, 1.0 and 0.88 of nominal
+constraints      rlw_engine.func.sdc, rlw_engine.shift.sdc     one file for each mode
+timing models    rlw_engine_MODE_CORNER.lib                    func and shift at slow, typical and fast
+================ ============================================= ==============================================
+
+Each Liberty view is written in a session with only its corner loaded,
+because with several corners the fast view takes the slow corner's
+clock-to-output and hides hold misses at the chip.
+
+9 Open risks
+============
+
+The open figures are listed below against their limits.
+
+=============================================== =================== ==========
+Figure                                          signoff-1           Trial
+=============================================== =================== ==========
+setup slack, func, slow corner (at least 0)     -0.577 ns           -0.730 ns
+``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            3.015 ns
+``core_clk`` skew (at most 0.6 ns)              0.593 ns            0.653 ns
+queue SRAM address pin slew (at most 0.595 ns)  0.903 ns            0.90 ns
+queue capture flop load (at most 300 fF)        372 fF              0.37 pF
+=============================================== =================== ==========
+
+The setup, slew and load misses come from the queue capture flops, whose
+outputs fan out to all four lanes. A fix of the ``core_clk`` insertion delay
+will move the port register latency of section 3, so the chip must take it
+again from the final run. Density and the insides of the SRAMs are left to
+the chip's checks (sections 6 and 7).

@@ -160,3 +160,16 @@ check-four-state-final: $(RLW_BUILD)/6_final.odb
 
 check-four-state-bad: $(RLW_BUILD)/1_synth.v
 	! RLW_BUILD=$(RLW_BUILD) scripts/four_state.sh $(RLW_BUILD)/1_synth.v +reset=0
+
+# ------------------------------------------------------------------ trunk report
+.PHONY: check-trunk check-trunk-bad
+check-trunk: $(RLW_BUILD)/6_final.odb
+	$(OPENROAD) -log $(FLOW_LOGS)/trunk_report.log scripts/trunk_report.tcl
+
+# The report must fail on a missing SPEF of either corner.
+check-trunk-bad: $(RLW_BUILD)/6_final.odb
+	mkdir -p $(FLOW_CASES)
+	! RLW_TRUNK_SPEF_SLOW=$(FLOW_CASES)/missing.spef $(OPENROAD) -log $(FLOW_CASES)/trunk_report_missing_slow.log scripts/trunk_report.tcl
+	grep -q '^FAIL  input .*missing.spef is missing' $(FLOW_CASES)/trunk_report_missing_slow.log
+	! RLW_TRUNK_SPEF_FAST=$(FLOW_CASES)/missing.spef $(OPENROAD) -log $(FLOW_CASES)/trunk_report_missing_fast.log scripts/trunk_report.tcl
+	grep -q '^FAIL  input .*missing.spef is missing' $(FLOW_CASES)/trunk_report_missing_fast.log
