@@ -38,11 +38,11 @@ proc set_estimate_rc {corners} {
   }
 }
 
-# set_layer_rc writes the estimate values into the technology, where the
-# extractor takes its wire resistance from: Metal2 read 0.507 ohm a square
-# against the 0.103 of the technology LEF, which sign-off uses. The LEF's
-# values are put back ahead of every extraction and every database that
-# leaves the flow.
+# set_layer_rc writes the estimate values into the technology layers, so a
+# database would leave the flow with 0.507 ohm a square on Metal2 against the
+# 0.103 of the technology LEF. The extraction rules carry their own values
+# and gave the same SPEF either way. The LEF's values are put back ahead of
+# extraction and of the final database.
 proc restore_layer_rc {} {
   set tech [ord::get_db_tech]
   set layer NULL

@@ -16,10 +16,11 @@ reading sign-off's parasitics and paths against the flow's:
 - Sign-off extracts the slow corner with the capacitance unit of the
   nominal SPEF scaled to 1.12 (maximum RC) and the fast corner with 0.88
   (minimum RC). The flow read the nominal SPEF at both corners.
-- ``set_layer_rc`` writes its estimate values into the technology layers,
-  where the extractor takes its wire resistance from. Metal2 held
-  0.507 ohm a square in the routed database against 0.103 in the technology
-  LEF.
+- ``set_layer_rc`` writes its estimate values into the technology layers:
+  Metal2 held 0.507 ohm a square in the routed database against 0.103 in the
+  technology LEF. Putting the LEF's values back before extraction gave a
+  SPEF identical to the one extracted without it, so the extraction rules
+  carry their own resistance.
 - Sign-off times the cells with the open flow's copies of the kit's
   Liberty (revision 0.1.3), the flow with the kit's own (revision 0.1.4),
   which gave the same path about 1.5% more delay.
@@ -40,9 +41,9 @@ violation counts at the slow and fast corners.
 
 The finish stage was run again on the ECO database of run signoff-1
 (``build/fin-test``, ``build/fin-test3``; two threads) and compared with the
-sign-off run of run signoff-1 on the same database. The SPEF written by the
-flow after the fix matched sign-off's slow-corner SPEF in every parasitic
-line that was compared.
+sign-off run of run signoff-1 on the same database. The slow-corner SPEF
+written by the flow after the fix is identical to sign-off's below its
+header (compared with diff).
 
 =============================== ========== ========== ========== ========== ==========
 Timing of the same database      setup (ns) hold (ns)  slew pins  load pins  fanout
