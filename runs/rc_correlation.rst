@@ -11,7 +11,8 @@ Run record: flow against sign-off timing
 
 Run signoff-1 read -0.219 ns of setup after the ECO stage and -0.577 ns at
 sign-off on the same routed database. Three differences were found by
-reading sign-off's parasitics and paths against the flow's:
+reading sign-off's parasitics and paths against the flow's. The second
+turned out not to change the SPEF.
 
 - Sign-off extracts the slow corner with the capacitance unit of the
   nominal SPEF scaled to 1.12 (maximum RC) and the fast corner with 0.88
