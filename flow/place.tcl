@@ -26,10 +26,10 @@ if {$place_routability} {
 global_placement {*}$place_args
 
 # ------------------------------------------------------------------ SRAM input registers
-# A register that drives only SRAM inputs goes to the centre of its pins,
-# which puts each queue's address and data registers in that queue's channel.
-# Left to the placer, the shared ones sat between channels and broke the
-# macros' input slew limit.
+# A register that drives only SRAM inputs within one channel goes to the
+# centre of its pins, which puts each queue's address registers in that
+# queue's channel. Registers whose pins lie in two channels stay where the
+# placer put them.
 set block [ord::get_db_block]
 set sram_registers 0
 foreach inst [$block getInsts] {
@@ -52,13 +52,19 @@ foreach inst [$block getInsts] {
   if {[llength $macro_pins] == 0 || $other_loads > 0} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
+  set xs {}
+  set ys {}
   foreach iterm $macro_pins {
     lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
+    lappend xs $x
+    lappend ys $y
   }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span > $sram_register_span * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set sum_x [tcl::mathop::+ {*}$xs]
+  set sum_y [tcl::mathop::+ {*}$ys]
   $inst setLocation [expr {$sum_x / [llength $macro_pins]}] [expr {$sum_y / [llength $macro_pins]}]
   incr sram_registers
 }

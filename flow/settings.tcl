@@ -145,6 +145,10 @@ set place_adjustment {
   Metal5 0.15
 }
 
+# Registers that drive only SRAM pins spread over at most this span (um) are
+# placed at the centre of their pins.
+set sram_register_span 200.0
+
 # Sourced between global placement and repair, where scan chains are
 # stitched by location.
 set place_after_global flow/scan.tcl

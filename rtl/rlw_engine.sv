@@ -122,7 +122,7 @@ module rlw_engine
   logic [1:0][8:0]        queue_last_address;
   logic [1:0]             queue_write_enable;
   logic [1:0][8:0]        queue_write_address;
-  logic [1:0][63:0]       queue_write_data;
+  logic [63:0]            queue_write_data;
   logic                   stream_wake;
 
   rlw_stream_in u_stream_in (

@@ -18,8 +18,8 @@ module rlw_stream_in
   output logic [1:0]      queue_filled,
   output logic [1:0][8:0] queue_last_address,
   output logic [1:0]      write_enable,
-  output logic [1:0][8:0]  write_address,
-  output logic [1:0][63:0] write_data,
+  output logic [1:0][8:0] write_address,
+  output logic [63:0]     write_data,
 
   input  logic            queue_clock_on,
   output logic            stream_wake
@@ -95,18 +95,18 @@ module rlw_stream_in
       write_address      <= '0;
       write_data         <= '0;
     end else begin
+      write_data   <= beat[63:0];
       write_enable <= '0;
 
       if (take & discard) begin
         discard <= ~beat[64];
       end
 
-      // Each queue keeps its own address and data registers in its channel,
-      // loaded only for its own writes.
+      // Each queue keeps its own address register in its channel, loaded
+      // only for its own writes.
       if (take & ~discard) begin
         write_enable[writer_queue]  <= 1'b1;
         write_address[writer_queue] <= write_pointer;
-        write_data[writer_queue]    <= beat[63:0];
         if (row_end) begin
           queue_filled[writer_queue]       <= ~queue_filled[writer_queue];
           queue_last_address[writer_queue] <= write_pointer;
