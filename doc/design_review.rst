@@ -56,7 +56,7 @@ SRAM pins drove a 372 fF wire to the lanes, and the same stage held the 16
 column compares and the one-hot select of offset and slope. The change
 keeps the search in the first stage and moves the select into the second,
 copies the active table one cycle later, and gives each queue its own
-address and data registers. A lane feed register was not taken, because it
+write and read address registers. A lane feed register was not taken, because it
 adds a cycle to the 10-cycle stage budget that the requirements fix.
 
 The changed sections of this specification were reviewed against the

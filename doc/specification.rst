@@ -171,11 +171,13 @@ mesh store             RM_IHPSG13_1P_512x32_c2_bm_bist   1     read and write   
 pixel FIFO             RM_IHPSG13_2P_256x32_c2_bm_bist   2     A core, B pix_clk   702.83 x 136.97
 ====================== ================================= ===== =================== =================
 
-Each queue has its own write address, write data and read address
-registers, loaded only when that queue is written or read, and placed in
-that queue's channel. One register for both queues drives four macros in
-two channels and broke the macros' 0.595 ns input slew limit at the slow
-corner.
+Each queue has its own write address and read address registers, loaded
+only when that queue is written or read, and placed in that queue's
+channel. One register for both queues drove four macros in two channels
+and broke the macros' 0.595 ns input slew limit at the slow corner. The
+write data register stays shared, because a second copy of its 64 flops
+did not fit in the channels beside the capture registers, and its wires
+are buffered.
 
 The wrappers tie the BIST inputs low and ``A_DLY`` and ``B_DLY`` high. The
 queue and FIFO bit masks are tied high. The mesh store's bit masks follow the
