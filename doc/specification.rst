@@ -246,6 +246,45 @@ each domain   others    carried reset                            reset synchroni
 reset ports   domain    reset                                    reset synchronizer
 ============= ========= ======================================== ===================
 
+4.4 Insertion budget
+--------------------
+
+The ``core_clk`` insertion delay is shared out between the levels of its
+clock network as below, at the slow corner with the maximum RC that
+sign-off extracts. The levels add up to 2.58 ns, which leaves 0.12 ns of the
+2.7 ns limit for the difference between the global routes, on which the
+trees are last balanced, and the extracted wiring.
+
+=============================================== =============================== ================ ============
+Level                                           Cells                           Loads            Budget (ns)
+=============================================== =============================== ================ ============
+trunk, ``core_clk`` pin to a regional gate      sg13g2_buf_8, sg13g2_buf_2 pads one gate         1.00
+regional gate                                   sg13g2_slgcp_1                  one region root  0.22
+region root, with its wires across the region   sg13g2_buf_16                   8                0.38
+leaf gate feed, one level                       sg13g2_buf_8 or sg13g2_buf_16   8 leaf gates     0.28
+leaf gate                                       sg13g2_slgcp_1                  1 or 2 roots     0.25
+leaf root                                       sg13g2_buf_8                    8                0.25
+leaf tree, one level                            sg13g2_buf_8                    8 flops          0.20
+total                                                                                            2.58
+=============================================== =============================== ================ ============
+
+The trunk's share is that of the latest regional gate, which is tuned
+inside the root-to-gate target of 1.0 ns plus or minus 0.2 ns. A leaf gate
+of more than 128 flops is cloned at the clock tree stage into gates of the
+same cell, enable and test input, each placed at the centre of its own
+cluster of flops, and a gate of 65 to 128 flops drives two leaf roots. The
+feed takes at most six of a region root's eight loads, so a region holds up
+to 48 leaf gates on one feed level. Clones stay below their regional gate,
+and the gated share is unchanged.
+
+The register trees below each region root and the ungated tap, which also
+carry the SRAM clock pins, are shallower than the leaf path. They are padded
+with ``sg13g2_buf_2`` up to 2.2 ns on placement estimates and up to 2.3 ns on
+the global routes, and no sink may arrive after the latest leaf path. The
+second figure lies 0.28 ns below the budget because a padded subtree is
+timed by the mean arrival of its flops, and its latest flop arrives up to
+0.13 ns after that mean.
+
 5 Clock gating and trunk
 ========================
 

@@ -7,21 +7,8 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
-read_liberty $cell_lib_slow
-foreach lib $sram_libs_slow {
-  read_liberty $lib
-}
-read_db $build_dir/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-
-set_dont_use [get_lib_cells [concat $synth_dont_use $flop_dont_use]]
-
-foreach {layer resistance capacitance} $layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
-set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
+source flow/corners.tcl
+read_stage $build_dir/4_cts.odb {slow}
 
 # ------------------------------------------------------------------ global route
 source flow/route_setup.tcl
@@ -56,7 +43,7 @@ foreach region $trunk_regions {
   }
   lappend core_roots [[$root findITerm X] getNet]
 }
-balance_clock core_clk $core_roots $route_clock_ceiling route_pad global_route
+balance_clock core_clk $core_roots $tree_route_latency route_pad global_route
 balance_clock pix_clk [list [[$block findBTerm pix_clk] getNet]] 1e9 route_pad global_route
 balance_clock hclk    [list [[$block findBTerm hclk] getNet]]    1e9 route_pad global_route
 

@@ -19,6 +19,28 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Input pins on a net, clock pins of the loads among them.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Clock gates other than the four regional gates, of every clock.
+proc leaf_gates {} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell && ![string match *u_clock_control.u_gate_* [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 proc centroid {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -148,7 +170,15 @@ proc build_tree {net sinks {limit 8}} {
   while {($count + $capacity - 1) / $capacity > $limit} {
     set capacity [expr {$capacity * $::tree_fanout}]
   }
-  foreach group [split_sinks $sinks [expr {($count + $capacity - 1) / $capacity}]] {
+
+  # A split at a gap can leave a group over capacity, which would cost a
+  # level. More groups are taken while the limit allows.
+  set number [expr {($count + $capacity - 1) / $capacity}]
+  set groups [split_sinks $sinks $number]
+  while {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $capacity && $number < $limit} {
+    set groups [split_sinks $sinks [incr number]]
+  }
+  foreach group $groups {
     set xs {}
     set ys {}
     foreach iterm $group {
@@ -328,4 +358,22 @@ proc balance_clock {clock roots ceiling prefix stage} {
     }
   }
   return $padded_total
+}
+
+# Groups of sinks with no gap wider than tree_split_gap between them, in x or
+# in y, where each side of a gap holds at least a fanout's worth of sinks.
+proc split_at_gaps {sinks} {
+  set keyed [lmap iterm $sinks {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}]
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $keyed]
+    for {set index $::tree_fanout} {$index <= [llength $sorted] - $::tree_fanout} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $::tree_split_gap * $::dbu} {
+        set below [lmap entry [lrange $sorted 0 [expr {$index - 1}]] {lindex $entry 0}]
+        set above [lmap entry [lrange $sorted $index end] {lindex $entry 0}]
+        return [concat [split_at_gaps $below] [split_at_gaps $above]]
+      }
+    }
+  }
+  return [list $sinks]
 }

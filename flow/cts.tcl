@@ -7,20 +7,8 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
-read_liberty $cell_lib_slow
-foreach lib $sram_libs_slow {
-  read_liberty $lib
-}
-read_db $build_dir/3_place.odb
-read_sdc $func_sdc
-
-set_dont_use [get_lib_cells [concat $synth_dont_use $flop_dont_use]]
-
-foreach {layer resistance capacitance} $layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
-set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
+source flow/corners.tcl
+read_stage $build_dir/3_place.odb {slow} 0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -49,18 +37,6 @@ foreach region $trunk_regions {
   puts [format "gate %-7s sinks %5d  centroid %8.1f %8.1f" $region [llength $sinks] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Leaf gates of every clock follow the centroid of their own sinks.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_cell || [string match *u_clock_control.u_gate_* [$inst getName]]} {
-    continue
-  }
-  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-  if {[llength $sinks] > 0} {
-    lassign [centroid $sinks] x y
-    $inst setLocation $x $y
-  }
-}
-
 # Each regional gate drives one strong buffer beside it, which roots the
 # region's tree. Left to drive the tree itself, the gate cell gave a 1.6 ns
 # slew once routed.
@@ -76,6 +52,59 @@ foreach region $trunk_regions {
   trunk_buffer region_root_$region $tree_root_cell $stub $tree [expr {$x - 6 * $dbu}] $y
   lappend region_roots $tree
 }
+
+# ------------------------------------------------------------------ leaf gates
+# A leaf gate of more than tree_gate_sinks sinks is cloned, one copy on the
+# same clock, enable and test inputs for each cluster of its sinks, so that
+# its tree stays one level below its leaf roots. A single gate of 674 sinks
+# hung three levels deep and set the insertion delay of core_clk. Clones of
+# 64 sinks would give the lane region more gates than one feed level takes.
+# Every gate and clone is placed at the centroid of its own sinks.
+set clone_count 0
+foreach inst [leaf_gates] {
+  set sinks [input_loads [[$inst findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set count  [expr {([llength $sinks] + $tree_gate_sinks - 1) / $tree_gate_sinks}]
+  set groups [split_sinks $sinks $count]
+  while {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $tree_gate_sinks} {
+    set groups [split_sinks $sinks [incr count]]
+  }
+
+  # A gate whose sinks lie on both sides of a queue strip pair gets a copy on
+  # each side. The skid buffer's gates, centred between the two queue
+  # channels, drove their wires round the strips and set the insertion delay
+  # at 2.83 ns on the global routes.
+  set groups [concat {*}[lmap group $groups {split_at_gaps $group}]]
+
+  set suffix 0
+  foreach group [lrange $groups 1 end] {
+    set name [$inst getName]_clone_[incr suffix]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_gclk] ne "NULL"} {
+      set name [$inst getName]_clone_[incr suffix]
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set output [new_net ${name}_gclk]
+    [$clone findITerm GCLK] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [centroid $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clone_count
+  }
+  lassign [centroid [lindex $groups 0]] x y
+  $inst setLocation $x $y
+}
+puts "leaf gate clones: $clone_count"
 
 detailed_placement
 
@@ -176,13 +205,8 @@ set tree_count 0
 set port_roots {}
 foreach clock {pix_clk hclk} {
   set port_net [[$block findBTerm $clock] getNet]
-  set loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set root [new_net ${clock}_root_net]
+  set loads    [input_loads $port_net]
+  set root     [new_net ${clock}_root_net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $root
@@ -196,27 +220,19 @@ foreach clock {pix_clk hclk} {
 # clock pin is taken off here and fed again from the top of the register
 # tree, since the gate delay would otherwise come on top of a full tree.
 set leaf_feeds [dict create]
-set leaf_sizes [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_cell || [string match *u_clock_control.u_gate_* [$inst getName]]} {
-    continue
-  }
+foreach inst [leaf_gates] {
   set clock_pin [$inst findITerm CLK]
   dict lappend leaf_feeds [[$clock_pin getNet] getName] $clock_pin
   $clock_pin disconnect
 
   set output [$inst findITerm GCLK]
-  set sinks  {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-      $iterm disconnect
-    }
+  set sinks  [input_loads [$output getNet]]
+  foreach iterm $sinks {
+    $iterm disconnect
   }
 
-  # A gate drives two roots where that saves a level below them. A single
-  # root gave a gate of 65 sinks three levels and made it the latest point
-  # of its region, and more roots load the gate too much.
+  # A gate drives two roots where that saves a level below them. More roots
+  # load the gate too much.
   set count [llength $sinks]
   set roots 1
   if {[tree_levels [expr {($count + 1) / 2}]] < [tree_levels $count]} {
@@ -234,44 +250,38 @@ foreach inst [$block getInsts] {
     incr offset 6
     build_tree $root $group
   }
-  dict set leaf_sizes $clock_pin $count
 }
 puts "leaf gates: [llength [concat {*}[dict values $leaf_feeds]]], tree buffers: $tree_count"
 detailed_placement
 
 # Register trees start at each region root, at the ungated tap and at the
-# two port roots, and take the SRAM clock pins like any flop. Half the top
-# fanout is kept for the leaf gate feeds. These trees are built here, not by
-# clock_tree_synthesis, which laid 8 to 10 levels below a region root and
-# gave the SRAM pins a shallow tree of their own, 0.6 ns early.
+# two port roots, and take the SRAM clock pins like any flop. The leaf gate
+# feeds of a root keep as many of its top loads as they need for a single
+# level, and at least two are left to the register tree. These trees are
+# built here, not by clock_tree_synthesis, which laid 8 to 10 levels below a
+# region root and gave the SRAM pins a shallow tree of their own, 0.6 ns
+# early.
 set tree_roots [concat $region_roots [list [dict get $branch_ends ungated]] $port_roots]
 foreach net $tree_roots {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-      $iterm disconnect
-    }
+  set sinks [input_loads $net]
+  foreach iterm $sinks {
+    $iterm disconnect
   }
-  build_tree $net $sinks [expr {$tree_fanout / 2}]
-  puts [format "tree %-24s %5d sinks" [$net getName] [llength $sinks]]
+  set feeds 0
+  if {[dict exists $leaf_feeds [$net getName]]} {
+    set gates [llength [dict get $leaf_feeds [$net getName]]]
+    set feeds [expr {min(($gates + $tree_fanout - 1) / $tree_fanout, $tree_fanout - 2)}]
+  }
+  build_tree $net $sinks [expr {$tree_fanout - $feeds}]
+  puts [format "tree %-24s %5d sinks  %3d leaf gate feeds" [$net getName] [llength $sinks] $feeds]
 }
 set_propagated_clock [all_clocks]
 
-# A leaf gate whose tree needs four levels hangs on the root itself, the
-# others on a feed tree beside it.
+# Leaf gates hang on a feed tree beside the register tree.
 dict for {name clock_pins} $leaf_feeds {
   set net  [$block findNet $name]
-  set fed  {}
-  foreach clock_pin $clock_pins {
-    if {[dict get $leaf_sizes $clock_pin] > $tree_fanout ** 3} {
-      $clock_pin connect $net
-    } else {
-      lappend fed $clock_pin
-    }
-  }
-  set used [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
-  build_tree $net $fed [expr {$tree_fanout - $used}]
+  set used [llength [input_loads $net]]
+  build_tree $net $clock_pins [expr {$tree_fanout - $used}]
 }
 detailed_placement
 
@@ -295,9 +305,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# The leaf gates moved to their sinks above, which stretched their enable
-# nets past the limits that placement repair met.
+# The leaf gates and their clones moved to their sinks above, which
+# stretched their enable and test nets past the limits that placement repair
+# met. scan_en is a constant in the functional SDC and repair passes over
+# constant nets, so its case analysis is lifted for this repair only.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold  -hold_margin  $cts_hold_margin

@@ -154,9 +154,13 @@ set sram_register_span 200.0
 set place_after_global flow/scan.tcl
 
 # Per-um wire RC for estimates before extraction (kOhm and pF), from the
-# correlated layer values that the open flow's IHP platform uses.
+# correlated layer values that the open flow's IHP platform uses. Clock nets
+# take Metal4's values, since the long upper tree levels route on Metal4 and
+# Metal5. The platform's clock value read a 1.2 mm lane branch at 0.46 ns
+# against 0.1 ns on the global routes, and hold repair at the tree stage
+# then added 3,082 buffers against 781.
 set wire_rc_signal    {2.07259e-03 1.73072e-04}
-set wire_rc_clock     {2.48603e-03 1.44812e-04}
+set wire_rc_clock     {6.31424e-04 1.66454e-04}
 set layer_rc {
   Metal2 2.53519e-03 1.69121e-04
   Metal3 1.54329e-03 1.82832e-04
@@ -175,9 +179,7 @@ set route_adjustment {
 }
 set route_congestion_iterations 100
 
-# Repair on the global routes. Trees are balanced again up to the ceiling
-# (ns), the 2.7 ns insertion limit.
-set route_clock_ceiling 2.7
+# Repair on the global routes.
 set route_setup_margin  0.0
 set route_hold_margin   0.05
 
@@ -199,22 +201,31 @@ set trunk_pad_cell      sg13g2_buf_2
 set trunk_layers        {Metal4 Metal5}
 set trunk_root_inset    10.0
 set trunk_spacing       200.0
-# Gates are tuned to 0.9 ns, inside the specification's 1.0 +- 0.2 ns, so
-# that the trees below them keep 0.1 ns more of the 2.7 ns insertion limit.
-set trunk_gate_latency  0.9
+# Gates are tuned to 0.9 to 1.0 ns on placement estimates, inside the
+# specification's 1.0 +- 0.2 ns. Routed trunks come out about 0.07 ns
+# faster than the estimate, so a gate accepted lower would near 0.8 ns.
+set trunk_gate_latency  0.95
 set trunk_tune_window   0.05
 set trunk_max_pads      12
 
 # Trees below the trunk. The kit's fanout limit of 8 holds on clock nets
 # too. A buffer whose sinks span more than tree_wide_span (um) gets the root
 # cell, and sinks with a gap of more than tree_split_gap (um) between them
-# get separate buffers. Early subtrees are padded up to the leaf latency (ns).
+# get separate buffers. A leaf gate of more sinks than tree_gate_sinks is
+# cloned. Early subtrees are padded up to the leaf latency (ns) at the tree
+# stage and up to the route latency on the global routes. The route latency
+# lies about 0.15 ns below the latest leaf path, because a padded subtree is
+# judged by its mean and its latest flop arrives up to 0.13 ns later. The
+# tree stage pads less, since its estimates read a region's long top wires
+# too slow and the global routes settle the balance.
 set tree_root_cell      sg13g2_buf_16
 set tree_buffer_cell    sg13g2_buf_8
 set tree_fanout         8
 set tree_wide_span      200.0
 set tree_split_gap      150.0
-set tree_leaf_latency   2.65
+set tree_gate_sinks     128
+set tree_leaf_latency   2.2
+set tree_route_latency  2.3
 set tree_balance_window 0.05
 set tree_max_pads       12
 

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 set database   [from_env RLW_CLOCK_DB   $build_dir/6_final.odb]
-set parasitics [from_env RLW_CLOCK_SPEF $build_dir/6_final.spef]
+set parasitics [from_env RLW_CLOCK_SPEF $build_dir/6_final_slow.spef]
 set failures   0
 
 proc judge {passed text} {
@@ -25,27 +25,25 @@ proc stop {text} {
 if {![file exists $database]} {
   stop "$database is missing"
 }
-if {$parasitics ne "placement" && ![file exists $parasitics]} {
+if {$parasitics ni {placement global_routing} && ![file exists $parasitics]} {
   stop "$parasitics is missing"
 }
 
-read_liberty $cell_lib_slow
-foreach lib $sram_libs_slow {
-  read_liberty $lib
-}
-read_db $database
-set ::clock_tree_built 1
-read_sdc $func_sdc
+source flow/corners.tcl
+read_stage $database {slow}
 
-# A placed database is judged on estimated wires, a routed one on its
-# extracted parasitics.
+# A placed database is judged on estimated wires, one from the clock tree or
+# global route stage on estimates from a fresh global route, and a routed
+# one on the slow corner's extracted parasitics with maximum RC.
 if {$parasitics eq "placement"} {
-  foreach {layer resistance capacitance} $layer_rc {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-  }
-  set_wire_rc -signal -resistance [lindex $wire_rc_signal 0] -capacitance [lindex $wire_rc_signal 1]
-  set_wire_rc -clock  -resistance [lindex $wire_rc_clock 0]  -capacitance [lindex $wire_rc_clock 1]
   estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+  source flow/route_setup.tcl
+  route_layers
+  if {[catch {global_route -congestion_iterations $route_congestion_iterations} message]} {
+    stop "global route failed: $message"
+  }
+  estimate_parasitics -global_routing
 } else {
   read_spef $parasitics
 }
