@@ -7,19 +7,16 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
+source flow/corners.tcl
 source flow/route_setup.tcl
-read_corners $build_dir/5_route.odb
+read_stage $build_dir/5_route.odb {slow fast}
 route_layers
 
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------ extracted timing
-# Both corners take the kit's nominal extraction, which holds one model.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/5_2_eco_before.spef
-read_spef -corner slow $build_dir/5_2_eco_before.spef
-read_spef -corner fast $build_dir/5_2_eco_before.spef
+write_corner_spefs $build_dir/5_2_eco_before {slow fast}
+read_corner_spefs  $build_dir/5_2_eco_before {slow fast}
 
 proc timing_line {label} {
   return [format "%-8s setup %8.3f  tns %9.3f  hold %8.3f" $label \
@@ -69,10 +66,8 @@ repair_routed_antennas $route_args
 write_db $build_dir/5_2_eco.odb
 
 # ------------------------------------------------------------------ timing after
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/5_2_eco_after.spef
-read_spef -corner slow $build_dir/5_2_eco_after.spef
-read_spef -corner fast $build_dir/5_2_eco_after.spef
+write_corner_spefs $build_dir/5_2_eco_after {slow fast}
+read_corner_spefs  $build_dir/5_2_eco_after {slow fast}
 
 set handle [open $report_dir/eco_summary.txt w]
 puts $handle $before

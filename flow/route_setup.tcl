@@ -2,27 +2,6 @@
 # route_setup.tcl : rlw_engine corners, routing layers and global route
 # ==============================================================================
 
-# Repair after the trees must see hold at the fast corner as well, which
-# sign-off judges and the slow corner alone does not show.
-proc read_corners {database} {
-  define_corners slow fast
-  read_liberty -corner slow $::cell_lib_slow
-  read_liberty -corner fast $::cell_lib_fast
-  foreach slow $::sram_libs_slow fast $::sram_libs_fast {
-    read_liberty -corner slow $slow
-    read_liberty -corner fast $fast
-  }
-  read_db $database
-  set ::clock_tree_built 1
-  read_sdc $::func_sdc
-  set_dont_use [get_lib_cells [concat $::synth_dont_use $::flop_dont_use]]
-  foreach {layer resistance capacitance} $::layer_rc {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-  }
-  set_wire_rc -signal -resistance [lindex $::wire_rc_signal 0] -capacitance [lindex $::wire_rc_signal 1]
-  set_wire_rc -clock  -resistance [lindex $::wire_rc_clock 0]  -capacitance [lindex $::wire_rc_clock 1]
-}
-
 # The clock range binds only nets that clock no register: the trunk and the
 # upper levels of each tree.
 proc route_layers {} {
@@ -80,4 +59,21 @@ proc repair_routed_antennas {route_args} {
     global_connect
     detailed_route {*}$route_args
   }
+}
+
+# Markers in a report of detailed_route -output_drc. A missing report is an
+# error, never a count of zero.
+proc router_violations {file} {
+  if {![file exists $file]} {
+    error "no router DRC report $file"
+  }
+  set count 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
 }
