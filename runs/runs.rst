@@ -12,7 +12,12 @@ SDC's uncertainty and 5% derates. Before the clock tree, clocks are ideal
 and hold figures mean nothing. Area is standard-cell area without fill.
 Overflow is that of global routing, and a dash marks a stage not reached.
 A commit marked with + had trial edits on top, which the record describes.
-From run r8 on, hold is the worse of the slow and the fast corner.
+From run r8 on, hold is the worse of the slow and the fast corner. From run
+fin-test3 on, every stage times the slow corner with the maximum RC and the
+fast corner with the minimum RC that sign-off extracts, and the cell views
+that sign-off reads. Run pl-base is the RTL of run signoff-1 placed with
+that flow, run pre stopped at the clock tree stage of the first attempt
+(DPL-0036) and was run again after the fix of commit 86c71fc.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -36,4 +41,11 @@ r7                    1ace431   global route -0.125     -0.125     +0.007    0  
 r8                    11ee084   global route -0.125     -0.125     +0.020    0          .     .            route_balance
 signoff-1             bf2b6bf   routed       -0.600     -9.442     -0.044    0          0     .            signoff_full
 signoff-1             bf2b6bf   sign-off     -0.577     -5.982     +0.023    0          0     755,093      signoff_full
+fin-test3             f37762a   finish       -0.577     -5.982     +0.023    .          .     .            rc_correlation
+pl-base               6439d7f+  placement    -0.051     -0.164     .         .          .     706,614      design_review (section 2)
+pl-new                f37762a   placement    +0.299     0.000      .         .          .     694,541      design_review (section 2)
+pre                   86c71fc   global route +0.012     0.000      -0.029    0          .     .            cts_insertion
+cts-e                 a9350d9+  global route -0.929     -8.040     +0.034    0          .     .            cts_insertion
+cts-m4                a9350d9+  global route +0.002     0.000      -0.007    0          .     .            cts_insertion
+cts-g                 a9350d9   global route -0.004     -0.004     -0.000    0          .     .            cts_insertion
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
