@@ -132,13 +132,46 @@ check-scan-bad: $(RLW_BUILD)/3_place.odb
 	grep -q '^SCAN SHIFT FAIL: a chain did not shift its pattern in order' $(FLOW_CASES)/scan_shift_swapped.log
 
 # ------------------------------------------------------------------ hand-off views
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typ fast
+VIEW_CASES   := $(FLOW_CASES)/views
+STA          := sta -no_init -no_splash -threads $(RLW_THREADS) -exit
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
+
+# Layout and netlists first, then each mode's resolved SDC, from which every
+# Liberty view is written in a session of its own.
 views: $(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final_slow.spef
-	for corner in $(VIEW_CORNERS); do \
-	  RLW_CORNER=$$corner $(OPENROAD) -log $(FLOW_LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
+	mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/views.log flow/views.tcl
+	for mode in $(VIEW_MODES); do \
+	  RLW_VIEW_MODE=$$mode $(OPENROAD) -log $(FLOW_LOGS)/views_sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    RLW_VIEW_MODE=$$mode RLW_VIEW_CORNER=$$corner \
+	      $(OPENROAD) -log $(FLOW_LOGS)/views_lib_$${mode}_$$corner.log flow/views_lib.tcl || exit 1; \
+	  done; \
 	done
+
+check-views:
+	mkdir -p $(FLOW_LOGS)
+	$(STA) scripts/check_views.tcl > $(FLOW_LOGS)/check_views.log 2>&1; status=$$?; cat $(FLOW_LOGS)/check_views.log; exit $$status
+
+# The case copies the views with one pin taken out of the LEF and the
+# clock-to-output rise of pix_valid scaled by 1.2 in the functional slow
+# view. It passes only if the check fails on both.
+check-views-bad:
+	rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)/views
+	for view in $(RLW_BUILD)/views/*; do ln -s $$(realpath $$view) $(VIEW_CASES)/views/; done
+	rm $(VIEW_CASES)/views/rlw_engine.lef $(VIEW_CASES)/views/rlw_engine_func_slow.lib
+	sed '/^  PIN pix_valid$$/,/^  END pix_valid$$/d' $(RLW_BUILD)/views/rlw_engine.lef > $(VIEW_CASES)/views/rlw_engine.lef
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); found = re.compile(r"values\(\"([^\"]*)\"\)").search(text, text.index("pin(\"pix_valid\")")); scaled = ",".join("%.5f" % (1.2 * float(value)) for value in found.group(1).split(",")); open(sys.argv[2], "w").write(text[:found.start(1)] + scaled + text[found.end(1):])' \
+	  $(RLW_BUILD)/views/rlw_engine_func_slow.lib $(VIEW_CASES)/views/rlw_engine_func_slow.lib
+	! RLW_VIEWS_DIR=$(VIEW_CASES)/views RLW_VIEWS_CHECK_WORK=$(VIEW_CASES)/work RLW_VIEWS_MODES=func RLW_VIEWS_CORNERS=slow \
+	  $(STA) scripts/check_views.tcl > $(VIEW_CASES)/check_views.log 2>&1
+	cat $(VIEW_CASES)/check_views.log
+	grep -q '^LEF pins .* 1 missing.* FAIL$$' $(VIEW_CASES)/check_views.log
+	grep -q '^rlw_engine_func_slow.lib .* pix_valid setup *FAIL$$' $(VIEW_CASES)/check_views.log
+	grep -q '^VIEWS FAIL$$' $(VIEW_CASES)/check_views.log
 
 # ------------------------------------------------------------------ README picture
 .PHONY: picture picture-routed
