@@ -43,3 +43,13 @@ signoff: finish
 
 clean:
 	rm -rf $(BUILD) build/signoff
+
+# ---------------------------------------------------------------- mutant proofs
+# The three surviving mutants, each proved equivalent by induction; the -bad
+# target passes only if a non-equivalent mutant of each gives a counterexample.
+.PHONY: prove-mutants prove-mutants-bad
+prove-mutants:
+	python3 scripts/prove_mutants.py --out build/formal
+
+prove-mutants-bad:
+	python3 scripts/prove_mutants.py --bad --out build/formal

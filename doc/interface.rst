@@ -127,6 +127,22 @@ pixel FIFO, and ``IRQ_STATUS.PANEL_DONE`` is set when it falls. A start
 while the engine is busy is acknowledged and ignored. A panel with
 ``PANEL_ROWS`` of 0 ends at once.
 
+When ``STATUS.BUSY`` reads 0, at most 259 words of the panel are still to
+be taken at the pixel port. Every such word sits in one of the places
+below. The read in flight and the three output registers together hold at
+most three words, because a FIFO read is issued only when its word will
+find a register even if ``pix_ready`` stays low. The two-flop ``hclk``
+synchronizer of BUSY and the register read add delay but no words, since
+words can only leave the port while BUSY is on its way to ``hrdata``.
+
+=========================================== =========
+Place after the FIFO write                  Words
+=========================================== =========
+pixel FIFO                                  256
+FIFO read in flight, capture, spare, port   3
+total                                       259
+=========================================== =========
+
 4.2 Mesh store
 --------------
 

@@ -53,9 +53,10 @@ module rlw_engine_tb;
   localparam int WAIT_MAX = 200;
 
   // BUSY falls once the last word of a panel is in the FIFO, so at most the
-  // FIFO and the registers around it can still be owed to the port. The lag
-  // covers the hclk synchronizer of BUSY and one poll of two registers.
-  localparam int FIFO_HELD_MAX = 264;
+  // 256 FIFO words and the three words of the output registers can still be
+  // owed to the port. The lag covers the hclk synchronizer of BUSY and one
+  // poll of two registers.
+  localparam int FIFO_HELD_MAX = 259;
   localparam int BUSY_LAG_NS   = 400;
 
   // --------------------------------------------------------------------------
