@@ -34,6 +34,10 @@ set_dont_touch $clock_cells
 remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+# Slew and load first: the routed wires break limits that the global routes
+# met (372 fF on a capture flop output, 0.90 ns at SRAM address pins in
+# run signoff-1).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold  -hold_margin  $eco_hold_margin
 detailed_placement
