@@ -206,3 +206,12 @@ check-trunk-bad: $(RLW_BUILD)/6_final.odb
 	grep -q '^FAIL  input .*missing.spef is missing' $(FLOW_CASES)/trunk_report_missing_slow.log
 	! RLW_TRUNK_SPEF_FAST=$(FLOW_CASES)/missing.spef $(OPENROAD) -log $(FLOW_CASES)/trunk_report_missing_fast.log scripts/trunk_report.tcl
 	grep -q '^FAIL  input .*missing.spef is missing' $(FLOW_CASES)/trunk_report_missing_fast.log
+
+# ------------------------------------------------------------------ incremental ECO, in trial
+# Runs the incremental ECO on a copy of the routed database in a folder of
+# its own. It is not part of the flow yet: its trial left 83 router markers.
+.PHONY: eco-incremental-trial
+eco-incremental-trial: $(RLW_BUILD)/5_route.odb
+	mkdir -p $(RLW_BUILD)/eco_incremental/logs
+	cp $(RLW_BUILD)/5_route.odb $(RLW_BUILD)/eco_incremental/
+	RLW_BUILD=$(RLW_BUILD)/eco_incremental $(OPENROAD) -log $(RLW_BUILD)/eco_incremental/logs/5_2_eco.log flow/eco_incremental.tcl
