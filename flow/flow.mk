@@ -92,6 +92,13 @@ $(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final_slow.spef
 check-clocks: $(RLW_BUILD)/6_final.odb
 	$(OPENROAD) -log $(FLOW_LOGS)/clock_report.log scripts/clock_report.tcl
 
+# Clock figures at the typical and fast corners, for the integration notes.
+.PHONY: clock-corners
+clock-corners: $(RLW_BUILD)/6_final.odb
+	for corner in typ fast; do \
+	  RLW_CLOCK_CORNER=$$corner $(OPENROAD) -log $(FLOW_LOGS)/clock_report_$$corner.log scripts/clock_report.tcl || exit 1; \
+	done
+
 # The report must fail on a missing database and on a missing SPEF.
 check-clocks-bad: $(RLW_BUILD)/6_final.odb
 	mkdir -p $(FLOW_CASES)

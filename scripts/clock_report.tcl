@@ -5,7 +5,10 @@
 source flow/settings.tcl
 
 set database   [from_env RLW_CLOCK_DB   $build_dir/6_final.odb]
-set parasitics [from_env RLW_CLOCK_SPEF $build_dir/6_final_slow.spef]
+# The targets hold at the slow corner; the typical and fast corners are
+# reported for chip integration.
+set corner     [from_env RLW_CLOCK_CORNER slow]
+set parasitics [from_env RLW_CLOCK_SPEF $build_dir/6_final_$corner.spef]
 set failures   0
 
 proc judge {passed text} {
@@ -30,7 +33,7 @@ if {$parasitics ni {placement global_routing} && ![file exists $parasitics]} {
 }
 
 source flow/corners.tcl
-read_stage $database {slow}
+read_stage $database [list $corner]
 
 # A placed database is judged on estimated wires, one from the clock tree or
 # global route stage on estimates from a fresh global route, and a routed
