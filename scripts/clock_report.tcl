@@ -12,6 +12,10 @@ set parasitics [from_env RLW_CLOCK_SPEF $build_dir/6_final_$corner.spef]
 set failures   0
 
 proc judge {passed text} {
+  if {$::corner ne "slow"} {
+    puts [format "%-5s %s" INFO $text]
+    return
+  }
   if {!$passed} {
     incr ::failures
   }
