@@ -10,11 +10,11 @@ Run-Length Warp Engine: Integration Notes
 =======
 
 ``rlw_engine`` is one flat hard block on IHP SG13G2 with seven SRAM macros,
-a die of 2,039.04 x 1,364.58 um and 247 pins. Figures marked *trial* come
-from run signoff-1 re-finished with sign-off RC, and figures marked
-*signoff-1* from the sign-off of run signoff-1. Both will be replaced by the
-final run. The block is not signed off, so its views are for floorplanning
-and early chip timing only.
+a die of 2,039.04 x 1,364.58 um and 247 pins. Figures come from run
+signoff-2, the release run, unless marked *signoff-1*, which were measured
+on the routed block of run signoff-1 and not measured again. The block is
+not signed off (electrical is open, section 9), so its views are for
+floorplanning and early chip timing.
 
 2 Pins
 ======
@@ -50,17 +50,17 @@ clock has its own tree, and ``core_clk`` runs through a trunk to four
 regional clock gates. Port delays count from the mean clock arrival at the
 block's port registers, which the chip's clock tree must allow for. Both
 latencies are given below for each corner. The insertion delay covers every
-sink, SRAM clock pins included, and was measured on the trial database with
-one corner loaded per session. All are late arrivals with the 5% derate.
+sink, SRAM clock pins included, and was measured by ``make check-clocks``
+and ``make clock-corners`` with one corner loaded per session. All are late arrivals with the 5% derate.
 
 =========== ================================ ============== ============== ==============
 Clock       Latency                          Slow (ns)      Typical (ns)   Fast (ns)
 =========== ================================ ============== ============== ==============
-core_clk    insertion, 5,008 sinks (trial)   2.362-3.015    1.497-1.927    1.016-1.326
+core_clk    insertion, 4,907 sinks           2.102-2.547    1.330-1.642    0.893-1.129
 core_clk    port register mean (signoff-1)   2.537          1.608          1.088
-pix_clk     insertion, 262 sinks (trial)     1.219-1.458    0.775-0.912    0.501-0.606
+pix_clk     insertion, 262 sinks             1.289-1.473    0.792-0.946    0.516-0.647
 pix_clk     port register mean (signoff-1)   1.235          0.768          0.499
-hclk        insertion, 240 sinks (trial)     0.852-0.916    0.535-0.580    0.356-0.388
+hclk        insertion, 240 sinks             0.749-0.875    0.469-0.549    0.313-0.365
 hclk        port register mean (signoff-1)   0.836          0.525          0.351
 =========== ================================ ============== ============== ==============
 
@@ -100,13 +100,13 @@ shift.
 
 Every flop is a scan flop. Each chain shifts on its own clock pin at up to
 25 MHz, with ``scan_en`` and ``test_mode`` both high, and no chain crosses a
-clock. The chains of run signoff-1 are listed below. Chain order is in
+clock. The chains of run signoff-2 are listed below. Chain order is in
 ``build/rlw_engine/reports/scan_chains.txt``.
 
 ======= ======================== ========== =======
 Chain   Ports                    Clock      Flops
 ======= ======================== ========== =======
-0 to 5  scan_in[i], scan_out[i]  core_clk   833, 833, 833, 832, 833, 833
+0 to 5  scan_in[i], scan_out[i]  core_clk   816, 816, 816, 816, 816, 816
 6       scan_in[6], scan_out[6]  pix_clk    260
 7       scan_in[7], scan_out[7]  hclk       240
 ======= ======================== ========== =======
@@ -122,15 +122,8 @@ supply pins, VDDARRAY included.
 
 The static IR-drop limit is 3% per rail for the block, measured from its
 own TopMetal1 pins with ideal supplies. The chip's grid drop to those pins
-adds to it and must fit in the chip's own share. The measured drop is given
-below (signoff-1).
-
-====== ========= ========== ==========
-Rail   Drop (%)  Drop (mV)  Limit (%)
-====== ========= ========== ==========
-VSS    0.147     1.76       3
-VDD    0.081     0.97       3
-====== ========= ========== ==========
+adds to it and must fit in the chip's own share. The worst rail of run
+signoff-2 drops 0.165% (1.98 mV) on the typical workload activity.
 
 The block carries no metal fill, and its DRC does not judge density, so
 density must be checked by the chip after its own fill.
@@ -146,7 +139,7 @@ Their models and the figures that rest on them are listed below.
 Model               Used for                            Standing of the figures
 =================== =================================== ============================================
 Liberty timing      setup and hold at every corner      the kit's slow, typical and fast views
-Liberty power       power (24.45 mW, signoff-1)         estimate, typical corner only
+Liberty power       power (23.61 mW)         estimate, typical corner only
 Liberty power       static IR drop (section 6)          estimate, rests on the power above
 LEF                 placement, routing, abstract view   abstract of the macro
 GDS                 layout view                         not checked inside by DRC or LVS
@@ -179,20 +172,25 @@ clock-to-output and hides hold misses at the chip.
 9 Open risks
 ============
 
-The open figures are listed below against their limits.
+Setup, hold and the clock targets are met in run signoff-2. The open items
+are listed below against their limits.
 
-=============================================== =================== ==========
-Figure                                          signoff-1           Trial
-=============================================== =================== ==========
-setup slack, func, slow corner (at least 0)     -0.577 ns           -0.730 ns
-``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            3.015 ns
-``core_clk`` skew (at most 0.6 ns)              0.593 ns            0.653 ns
-queue SRAM address pin slew (at most 0.595 ns)  0.903 ns            0.90 ns
-queue capture flop load (at most 300 fF)        372 fF              0.37 pF
-=============================================== =================== ==========
+=============================================== =================== ===================
+Figure                                          signoff-1           signoff-2
+=============================================== =================== ===================
+setup slack, func, slow corner (at least 0)     -0.577 ns           +0.398 ns
+hold slack, fast corner (at least 0)            +0.023 ns           +0.027 ns
+``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.547 ns
+slew violations, slow corner                    40 pins             35 pins
+load violations, slow corner                    39 pins             27 pins
+queue capture flop load (at most 300 fF)        372 fF              420.8 fF
+=============================================== =================== ===================
 
-The setup, slew and load misses come from the queue capture flops, whose
-outputs fan out to all four lanes. A fix of the ``core_clk`` insertion delay
-will move the port register latency of section 3, so the chip must take it
-again from the final run. Density and the insides of the SRAMs are left to
-the chip's checks (sections 6 and 7).
+The load misses are on the wires from the queue capture flops to the lanes
+and on the queue SRAMs' read data outputs, the slew misses on the shared
+write data wires to the queue SRAMs and on a few rasterizer nets. They make
+delays in the Liberty views less certain on those paths, which lie inside
+the block. The port register latency of section 3 comes from run signoff-1
+and must be taken again from sign-off's clock report of the final database.
+Density and the insides of the SRAMs are left to the chip's checks
+(sections 6 and 7).

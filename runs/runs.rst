@@ -48,4 +48,7 @@ pre                   86c71fc   global route +0.012     0.000      -0.029    0  
 cts-e                 a9350d9+  global route -0.929     -8.040     +0.034    0          .     .            cts_insertion
 cts-m4                a9350d9+  global route +0.002     0.000      -0.007    0          .     .            cts_insertion
 cts-g                 a9350d9   global route -0.004     -0.004     -0.000    0          .     .            cts_insertion
+signoff-2             84da721   routed       +0.042     0.000      -0.058    0          0     .            signoff_2
+signoff-2             84da721   ECO          +0.398     0.000      +0.027    0          0     .            signoff_2
+signoff-2             84da721   sign-off     +0.398     0.000      +0.027    0          0     734,800      signoff_2
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

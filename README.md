@@ -12,84 +12,95 @@ on core_clk.
 
 ![routed layout](doc/layout_route.png)
 
-The picture is the routed design of run signoff-1, drawn by
+The picture is the routed design of run signoff-2, drawn by
 `make picture-routed` (`scripts/layout_picture.tcl`).
 
 ## Status
 
-**Not signed off.** Each figure below names the run that made it, and
-`runs/runs.rst` gives the commit of each run's inputs. Run signoff-1 is
-`make signoff` from an empty build folder on the flow of commit bf2b6bf
-(8 threads); its sign-off result is recorded in `runs/signoff.csv`. The RTL
-is frozen (runs/rtl_freeze.rst).
+**Not signed off.** Run signoff-2 ends in SIGNOFF OPEN: every sign-off group
+passes in both modes at every corner except electrical, which is open with
+35 slew and 27 load violations at the slow corner. Setup, hold, the clock
+targets and every own check are met.
+
+Run signoff-2 is `make signoff` at eight threads from an empty build
+folder; its stages were built from the flow of commit 84da721, and later
+commits change no stage's inputs (runs/signoff_2.rst). Its sign-off was run
+twice on the same database: the first run failed one slack item only
+because a stale pending row had nothing under it, and the second, with
+`--record`, is the one in `runs/signoff.csv`. Runs are listed in
+`runs/runs.rst`, and every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained throughput | at most 512 core cycles per full row | 512 | signoff-1, bench +test=throughput | met |
-| pixel FIFO underruns, sustained workload | 0 | 0 | signoff-1, bench +test=workload | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 26 of 30, 14 of 20 | 11 of 11 runs; 100% and 100%; 28 of 30, 19 of 20 | signoff-1 | met, 3 survivors listed below |
-| standard cells | plan about 31,000, bar 62,000 | 38,727 in the scan netlist | signoff-1 | over the plan, under the bar |
-| starting utilization, aspect | 56%, width 1.5 x height | 56.0%, 2,023.68 x 1,349.46 um core | signoff-1 | met |
-| placed setup, slow corner, scan, 5% OCV | core_clk WNS no worse than -0.43 ns | +0.288 ns | signoff-1 | met |
-| floorplan and scan targets (own check) | all items | 33 of 33 pass | place-c17-scan-pins | met |
-| scan shift through every chain (own check) | every chain in order | 8 chains pass, longest 833 flops, routed netlist | signoff-1 | met |
-| no unknown control output after reset (own check, Icarus) | none | pass on the routed netlist | signoff-1 | met |
-| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.860, 0.901, 0.863, 0.871 ns | signoff-1 | met |
-| core_clk flops behind a regional gate | at least 90% | 92.5% | signoff-1 | met |
-| insertion delay, each domain, routed | at most 2.7 ns | core 2.905, pix 1.398, hclk 0.896 ns | signoff-1 | open (core_clk) |
-| skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.593, pix 0.228, hclk 0.063 ns | signoff-1 | met |
-| sign-off setup, both modes, every corner | 0 | -0.577 ns, func at the slow corner, 35 endpoints | signoff-1 | open |
-| sign-off hold, both modes, every corner | 0 | met at every corner | signoff-1 | met |
-| clocks (port registers, clock-pin slew) | sign-off group | pass | signoff-1 | met |
-| electrical (slew, load, fanout) | sign-off group | SRAM address pins 0.903 ns slew (limit 0.595), capture flop outputs 372 fF (limit 300) | signoff-1 | open |
-| antenna, structure, crossings | sign-off groups | pass | signoff-1 | met |
-| LVS, equivalence, gate simulation, power | sign-off groups | pass; 24.45 mW at typical on the workload run | signoff-1 | met |
-| DRC | clean, no waiver | 3 of 3 items pass; density not checked by the command | signoff-1 | met, density open |
-| static IR drop | at most 3% per rail | 0.147% | signoff-1 | met |
-
-Run signoff-1 ended in SIGNOFF FAIL: slack and electrical were open, and
-structure, crossings, antenna, clocks and record failed only because their
-rows from run route-scan still stood in `signoff/pending`, with nothing
-failing under them. Those rows are removed, and a second sign-off run on
-the same database (`make signoff` again, every stage up to date) ended in
-SIGNOFF OPEN with 27 groups passed and only slack and electrical open, at
-the same figures. Runs are listed in
-`runs/runs.rst`. Every miss stands in `signoff/pending` with its figure.
+| sustained throughput | at most 512 core cycles per full row | 512 | signoff-2, bench +test=throughput | met |
+| pixel FIFO underruns, sustained workload | 0 | 0 | signoff-2, bench +test=workload | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 26 of 30, 14 of 20 | 11 of 11 runs; 100% and 100%; 28 of 30, 19 of 20 | signoff-2 | met |
+| surviving mutants | a test or a proof for each | 3 proved equivalent (`make prove-mutants`, fails on non-equivalent mutants with `make prove-mutants-bad`) | commit fe83390 | met |
+| standard cells | plan about 31,000, bar 62,000 | 46,012 synthesized (with buffers), 43,467 placed | signoff-2 | over the plan, under the bar |
+| outline | die at most 2,782,434 um2, core aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996 (2,023.68 x 1,349.46 um) | signoff-2 | met |
+| utilization | reported | 56.0% at the floorplan, 57.3% placed | signoff-2 | . |
+| floorplan and scan targets (own check) | all items | pass | signoff-2 | met |
+| scan shift through every chain (own check) | every chain in order | 8 chains, longest 816 flops, routed netlist | signoff-2 | met |
+| no unknown control output after reset (own check, Icarus) | none | pass on the routed netlist | signoff-2 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.856, 0.917, 0.865, 0.890 ns | signoff-2 | met |
+| enable setup of each regional gate, slow (trunk report) | at least 0 | 6.158, 5.833, 5.818, 5.838 ns | signoff-2 | met |
+| enable hold of each regional gate, fast (trunk report) | at least 0 | 0.674, 0.771, 0.757, 0.753 ns | signoff-2 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-2 | met |
+| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.547, pix 1.473, hclk 0.875 ns | signoff-2 | met |
+| skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.445, pix 0.185, hclk 0.126 ns | signoff-2 | met |
+| sign-off setup, both modes, every corner | 0 | +0.398 ns (func, slow) | signoff-2 | met |
+| sign-off hold, both modes, every corner | 0 | +0.027 ns (fast) | signoff-2 | met |
+| flow against sign-off timing | setup within 25 ps | equal to the picosecond (runs/rc_correlation.rst) | fin-test3, signoff-2 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | pass, clock-pin slew 80 ps | signoff-2 | met |
+| electrical (slew, load, fanout) | sign-off group | 35 slew and 27 load violations at the slow corner | signoff-2 | open |
+| antenna, structure, crossings, equivalence, gate simulation | sign-off groups | pass | signoff-2 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-2 | met, density for the chip |
+| static IR drop | at most 3% per rail | 0.165% | signoff-2 | met |
+| power | reported | 23.61 mW at typical on the workload run | signoff-2 | . |
+| hand-off views | built, agreeing with flat timing within 2% of the period | 6 Liberty views within 0.002 ns (`make check-views`) | signoff-2 | met |
 
 ### Closed
-- Specification, interface, design review (R1 to R11 and the second review's
-  S1 to S4), reference model, full RTL, testbench with eleven runs, coverage
-  and mutants in CI.
-- Sizing at the first synthesis (runs/sizing.rst): 17 mesh columns.
-- RTL freeze with area and outline (runs/rtl_freeze.rst).
-- Constraints by mode, flow through placement with scan, placed timing within
-  5% of the period, floorplan and scan checks, early sign-off of the placed
-  database.
-- Scan (eight chains), the core_clk trunk with its four regional gates,
-  trees balanced on placement estimates and again on the global routes,
-  routing with antenna repair, an ECO stage on the routed database, GDS, and
-  the full sign-off in both modes at every corner from `make signoff`
-  (runs/route_balance.rst, runs/signoff_full.rst).
-- Clock skew in every domain, port register skew, clock-pin slew, hold at
-  every corner, antennas, structure and crossings on the routed database.
+- Specification, interface, design reviews (R1 to R11, S1 to S4, and T1 to
+  T13 of the lane search split), reference model, RTL, testbench with eleven
+  runs, coverage and mutants in CI, mutant survivors proved equivalent.
+- The lane search split: the first lane stage holds only the wire from the
+  capture register and the compares, the select moves into the second, and
+  each queue has its own address registers. Setup went from -0.577 to
+  +0.398 ns at sign-off.
+- Every stage times the slow corner with maximum RC and the fast corner with
+  minimum RC, with the cell views that sign-off reads; the flow's final
+  timing equals sign-off's.
+- Leaf gates cloned by size and across gaps, with an insertion budget of
+  2.58 ns (doc/specification.rst, section 4.4); core_clk insertion 2.547 ns.
+- Trunk report and enable budget, integration notes, hand-off views and
+  their check.
 
 ### Open
-- Setup misses by 0.577 ns at the slow corner (sign-off) on the queue
-  capture flops to the lanes' segment and slope flops. Each capture flop
-  fans out to all four lanes, and synthesis merges duplicated flops, so the
-  remedy is in the RTL or in the lane select, and after the freeze it needs
-  this report as its reason.
-- core_clk insertion delay is 2.905 ns against 2.7. The latest sinks hang
-  below a leaf gate of 674 flops, three buffer levels under the gate.
-- Slew at the queue SRAM address pins (0.903 ns at the slow corner) and load
-  on the capture flop outputs (372 fF), both from the same wide fan-out.
-- Mutant survivors, judged functionally equivalent by reading the RTL and
-  not proved: the coverage merge's slot 0 end stuck at 0 (every group starts
-  at an even count, so the case never arises), the lane clock enable flop
-  without reset (only power changes), and the rasterizer's row-done toggle
-  without reset (the false event lands while the panel count is idle).
-- The bench's 264-word bound for BUSY is a bench margin; the interface
-  states the FIFO's 256 words.
+- Electrical: 35 slew and 27 load violations at the slow corner, the worst
+  a queue capture flop output at 420.8 fF (limit 300) and a rasterizer FIFO
+  data input at 3.41 ns (limit 2.51). The queue SRAM address pins are clean
+  now. This is the second attempt: run signoff-1's ECO had no design repair,
+  run signoff-2's ECO has `repair_design` with a 10% margin, which does not
+  see the wires that detour round the SRAM strips. The third, the
+  incremental ECO that buffers such nets by their extracted load, reached 2
+  slew and 1 load violations in trial but left 83 router markers and a hold
+  miss (runs/eco_stage.rst), so it is not in the flow.
+- The ECO stage still strips and reroutes every signal wire (35 minutes at
+  eight threads); the incremental ECO is in trial only
+  (`make eco-incremental-trial`).
+- DRC density is not checked by the command; the block carries no fill and
+  leaves density to the chip.
+- Weaknesses: the mutant proofs assume functional mode and model the SRAMs
+  and the clock gate; the view check uses the same timer on both sides;
+  the resolved SDCs name internal register clock pins in `-reference_pin`.
+
+## Release
+
+Release 1.0 is tagged v1.0 at the commit that carries this README. It goes
+out from the routed database of run signoff-2 and is **not signed off**:
+electrical stays open in `signoff/pending`. `signoff run
+signoff/rlw_engine.toml --release` was run once on that database; its
+result is given in runs/signoff_2.rst.
 
 ## Documents
 
@@ -98,15 +109,18 @@ the same figures. Runs are listed in
 | doc/specification.rst | the plan: units, pipeline, memories, clocks, gating, floorplan, scan |
 | doc/interface.rst | ports, registers and behaviour, enough to verify from |
 | doc/design_review.rst | review cases of the plan and the test that covers each |
-| doc/integration.rst | views, clocks, resets, power and scan for chip integration |
+| doc/integration.rst | pins, clocks, budgets, resets, scan, power, views and risks for chip integration |
 | runs/runs.rst | table of flow runs, with a record of each that decided something |
+| runs/signoff_2.rst | the release run: stage figures, sign-off lines, worst paths, own checks |
 | runs/signoff.csv | figures of each recorded sign-off run (written by `signoff run --record`) |
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, OpenSTA,
-Verilator, KLayout, GNU make and Python 3, and the IHP SG13G2
+Verilator, Icarus Verilog, SymbiYosys with Yices (the mutant proofs),
+KLayout, GNU make and Python 3, the open flow's IHP SG13G2 platform
+Liberty in `$FLOW_HOME` (which sign-off also reads), and the IHP SG13G2
 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Test command
@@ -125,9 +139,12 @@ kit in `$PDK_ROOT/ihp-sg13g2`.
 
 `make signoff` runs every stage to GDS (synthesis, floorplan, grid,
 placement with scan, clock trees, tree balance on global routes, global
-route with repair, detailed route, ECO, finish), then the own checks on the
-routed database (scan shift, clock report and its failing cases, four-state
-reset) and the whole sign-off with `--record`. A failed own check does not
-hold back the sign-off run, and still fails the target. Each stage reruns
-only when the content of its inputs changes. `make views` writes the
-hand-off views.
+route with repair, detailed route, ECO, finish), then the own checks
+(floorplan check, scan shift on the routed netlist, clock report and trunk
+report each with their failing cases, four-state reset) and the whole
+sign-off with `--record`. A failed own check does not hold back the
+sign-off run, and still fails the target. Each stage reruns only when the
+content of its inputs changes. After it, `make views`, `make check-views`
+and `make check-views-bad` write and check the hand-off views,
+`make clock-corners` reports the clocks at the typical and fast corners,
+and `make prove-mutants` and `make prove-mutants-bad` run the mutant proofs.
