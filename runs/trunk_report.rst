@@ -79,3 +79,34 @@ hand, outside make, and failed with a non-zero status.
 No input with an enable that has no timed path was run, so that stop has
 not been seen to fail. The fast session's figures were not compared with
 sign-off's own hold report.
+
+Final database
+==============
+
+The report on the routed database of run signoff-2, run by ``make
+signoff`` as one of its own checks, with its failing cases passing:
+
+::
+
+    PASS  queue    root-to-gate     0.856 ns  (1.0 +- 0.2)
+    INFO  queue    enable launch    2.249 ns  (1.392 after the gate, launching flops 1)
+    PASS  queue    enable setup     6.158 ns  (budget 6.695, path 0.537)
+    INFO  queue    flops behind     293  (SRAM clock pins 8)
+    PASS  mesh     root-to-gate     0.917 ns  (1.0 +- 0.2)
+    INFO  mesh     enable launch    2.224 ns  (1.307 after the gate, launching flops 1)
+    PASS  mesh     enable setup     5.833 ns  (budget 6.697, path 0.863)
+    INFO  mesh     flops behind     1237  (SRAM clock pins 1)
+    PASS  lane     root-to-gate     0.865 ns  (1.0 +- 0.2)
+    INFO  lane     enable launch    2.258 ns  (1.392 after the gate, launching flops 1)
+    PASS  lane     enable setup     5.818 ns  (budget 6.634, path 0.816)
+    INFO  lane     flops behind     2756  (SRAM clock pins 0)
+    PASS  raster   root-to-gate     0.890 ns  (1.0 +- 0.2)
+    INFO  raster   enable launch    2.259 ns  (1.369 after the gate, launching flops 1)
+    PASS  raster   enable setup     5.838 ns  (budget 6.653, path 0.815)
+    INFO  raster   flops behind     237  (SRAM clock pins 2)
+    PASS  core_clk gated flops      92.4 %  (at least 90, 4523 of 4896)
+    PASS  queue    enable hold      0.674 ns  (fast corner, at least 0)
+    PASS  mesh     enable hold      0.771 ns  (fast corner, at least 0)
+    PASS  lane     enable hold      0.757 ns  (fast corner, at least 0)
+    PASS  raster   enable hold      0.753 ns  (fast corner, at least 0)
+    TRUNK REPORT PASS
