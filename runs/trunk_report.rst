@@ -80,8 +80,8 @@ No input with an enable that has no timed path was run, so that stop has
 not been seen to fail. The fast session's figures were not compared with
 sign-off's own hold report.
 
-Final database
-==============
+5 Final database
+================
 
 The report on the routed database of run signoff-2, run by ``make
 signoff`` as one of its own checks, with its failing cases passing:
