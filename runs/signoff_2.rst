@@ -82,6 +82,24 @@ ECO in trial buffers such nets by their extracted load (runs/eco_stage.rst)
 and took electrical to 2 slew and 1 load violation on the routed database
 of run signoff-1, but left router markers.
 
+The second sign-off run, with ``--record`` (figures in runs/signoff.csv),
+and the release run, ``signoff run signoff/rlw_engine.toml --release``, both
+on the same database and the committed pending list, ended so:
+
+::
+
+    record:  SIGNOFF OPEN rlw_engine (not signed off): 27 passed; open: electrical;
+             not applicable: lock, frozen, rebuilt, levels, faults, record
+    release: SIGNOFF FAIL rlw_engine (not signed off): 28 passed; failed: electrical;
+             not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars allow nothing open, so the pending electrical row fails
+there. DRC passed its three items in 2,353 s (density not checked), LVS,
+IR drop (0.165%), power (23.61 mW), gate simulation, equivalence, antenna,
+structure, crossings, clocks, slack and every other group passed. The
+checkout of the run has no ``../shared/lock`` beside it, so lock was not
+compared there; the repository's limits file equals the locked one.
+
 4 Own checks
 ============
 

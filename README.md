@@ -17,10 +17,11 @@ The picture is the routed design of run signoff-2, drawn by
 
 ## Status
 
-**Not signed off.** Run signoff-2 ends in SIGNOFF OPEN: every sign-off group
-passes in both modes at every corner except electrical, which is open with
-35 slew and 27 load violations at the slow corner. Setup, hold, the clock
-targets and every own check are met.
+**Not signed off.** Run signoff-2 ends in SIGNOFF OPEN (27 groups pass;
+electrical open with 35 slew and 27 load violations at the slow corner), and
+the release run `--release` in SIGNOFF FAIL on the same electrical item.
+Setup and hold in both modes at every corner, the clock targets and every
+own check are met.
 
 Run signoff-2 is `make signoff` at eight threads from an empty build
 folder; its stages were built from the flow of commit 84da721, and later
@@ -99,8 +100,9 @@ because a stale pending row had nothing under it, and the second, with
 Release 1.0 is tagged v1.0 at the commit that carries this README. It goes
 out from the routed database of run signoff-2 and is **not signed off**:
 electrical stays open in `signoff/pending`. `signoff run
-signoff/rlw_engine.toml --release` was run once on that database; its
-result is given in runs/signoff_2.rst.
+signoff/rlw_engine.toml --release` was run once on that database and ended
+in SIGNOFF FAIL, 28 groups passed and electrical failed, since the release
+bars allow no open item (runs/signoff_2.rst).
 
 ## Documents
 
