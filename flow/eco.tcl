@@ -9,6 +9,7 @@ file mkdir $report_dir
 # ------------------------------------------------------------------ read
 source flow/corners.tcl
 source flow/route_setup.tcl
+source flow/electrical.tcl
 read_stage $build_dir/5_route.odb {slow fast}
 route_layers
 
@@ -37,9 +38,16 @@ global_route -start_incremental
 # Slew and load first: the routed wires break limits that the global routes
 # met (372 fF on a capture flop output, 0.90 ns at SRAM address pins in
 # run signoff-1).
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold  -hold_margin  $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+
+# New hold buffers can sit at one end of a detour round an SRAM, which no
+# extraction has seen yet, so the guides are searched again.
+global_route -start_incremental
+detour_buffers $detour_buffer_cell eco_detour $detour_ratio $detour_excess $detour_near
 detailed_placement
 global_route -end_incremental
 unset_dont_touch $clock_cells

@@ -37,9 +37,9 @@ INPUTS_pdn           := flow/pdn.tcl $(FLOW_SETTINGS)
 INPUTS_place         := flow/place.tcl flow/corners.tcl $(FLOW_SCAN) $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_cts           := flow/cts.tcl flow/corners.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_clock_balance := flow/clock_balance.tcl flow/corners.tcl flow/route_setup.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_global_route  := flow/global_route.tcl flow/corners.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_global_route  := flow/global_route.tcl flow/corners.tcl flow/route_setup.tcl flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_route         := flow/route.tcl flow/corners.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_eco           := flow/eco.tcl flow/corners.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_eco           := flow/eco.tcl flow/corners.tcl flow/route_setup.tcl flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_finish        := flow/finish.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 
 .PHONY: FORCE

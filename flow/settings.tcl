@@ -153,19 +153,26 @@ set sram_register_span 200.0
 # stitched by location.
 set place_after_global flow/scan.tcl
 
-# Per-um wire RC for estimates before extraction (kOhm and pF), from the
-# correlated layer values that the open flow's IHP platform uses. Clock nets
-# take Metal4's values, since the long upper tree levels route on Metal4 and
-# Metal5. The platform's clock value read a 1.2 mm lane branch at 0.46 ns
-# against 0.1 ns on the global routes, and hold repair at the tree stage
-# then added 3,082 buffers against 781.
+# Per-um wire RC for estimates before extraction (kOhm and pF). The signal
+# and clock values and the layer resistances are the open flow's IHP
+# platform values; clock nets take Metal4's, since the long upper tree
+# levels route on Metal4 and Metal5. The platform's clock value read a
+# 1.2 mm lane branch at 0.46 ns against 0.1 ns on the global routes, and
+# hold repair at the tree stage then added 3,082 buffers against 781.
 set wire_rc_signal    {2.07259e-03 1.73072e-04}
 set wire_rc_clock     {6.31424e-04 1.66454e-04}
+
+# Layer capacitances are fitted to the extraction of run signoff-2's routed
+# database by scripts/fit_layer_rc.py (least squares of each net's
+# extracted capacitance, coupling included, on its routed length per layer,
+# 11,988 nets over 50 um, divided by the slow corner's scale of 1.12). The
+# platform's Metal5 value, 0.0857 fF/um, was half the fitted 0.182, so long
+# nets over the SRAMs read under their limits on the global routes.
 set layer_rc {
-  Metal2 2.53519e-03 1.69121e-04
-  Metal3 1.54329e-03 1.82832e-04
-  Metal4 6.31424e-04 1.66454e-04
-  Metal5 6.84051e-04 8.57431e-05
+  Metal2 2.53519e-03 1.489e-04
+  Metal3 1.54329e-03 1.673e-04
+  Metal4 6.31424e-04 1.463e-04
+  Metal5 6.84051e-04 1.815e-04
 }
 
 # ------------------------------------------------------------------ routing
@@ -179,13 +186,26 @@ set route_adjustment {
 }
 set route_congestion_iterations 100
 
-# Repair on the global routes.
+# Repair on the global routes. Slew and load margins are percent of each
+# limit.
 set route_setup_margin  0.0
 set route_hold_margin   0.05
+set route_slew_margin   20
+set route_cap_margin    25
+
+# A net whose global route is longer than detour_ratio times its pin box
+# plus detour_excess (um) gets a buffer at the far end of its detour; loads
+# within detour_near (um) of the driver stay on it.
+set detour_buffer_cell  sg13g2_buf_4
+set detour_ratio        2.0
+set detour_excess       150.0
+set detour_near         100.0
 
 # Repair on the routed database, on its own extraction at both corners.
 set eco_setup_margin    0.05
 set eco_hold_margin     0.05
+set eco_slew_margin     20
+set eco_cap_margin      20
 
 set antenna_diode        sg13g2_antennanp
 set antenna_iterations   5
