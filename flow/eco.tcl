@@ -35,12 +35,24 @@ set_dont_touch $clock_cells
 remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+# Nets that the repair makes get placement estimates, while every other net
+# keeps its extraction, which the SPEF read after the estimate restores.
+# Without the estimate a new net had no parasitics (EST-0027): run
+# signoff-3's ECO left a buf_1 on 981 um of wire to two SRAM data inputs
+# (1.65 ns, at most 0.595). The estimate comes after the fill is removed
+# and the incremental global route has started, or repair_design stops with
+# EST-0104.
+estimate_parasitics -placement
+read_corner_spefs $build_dir/5_2_eco_before {slow fast}
+
 # Slew and load first: the routed wires break limits that the global routes
 # met (372 fF on a capture flop output, 0.90 ns at SRAM address pins in
 # run signoff-1).
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold  -hold_margin  $eco_hold_margin
+# Hold buffers go in after design repair, so their nets are repaired too.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 detailed_placement
 global_route -end_incremental
 
