@@ -104,21 +104,46 @@ load and fanout misses on the global routes; after detailed routing, on
 the flow's own slow extraction, 2 slew misses (mesh SRAM ``A_ADDR[0]``
 0.603 ns and ``A_ADDR[4]`` 0.600 ns, at most 0.595) and no load miss.
 
-Run signoff-3 (commit e1371d1, from an empty build folder):
+Run signoff-3 is ``make signoff`` with ``THREADS=8`` and ``RLW_THREADS=8``
+at commit e1371d1 from an empty build folder. Its global route stage put
+25 detour buffers in; the figures are the flow's own (slow corner, flow
+extraction from the routed stage on) and sign-off's:
 
-========================== ============ ============ ============
-Database                   Slew misses  Load misses  Fanout
-========================== ============ ============ ============
-signoff-2, routed          (see 1)      .            .
-signoff-2, sign-off        35           27           pass
-signoff-3, global route    0            0            0
-signoff-3, routed          0            0            3
-========================== ============ ============ ============
+============================ ============ ============ ============
+Database                     Slew misses  Load misses  Fanout
+============================ ============ ============ ============
+signoff-2, sign-off, slow    35           27           pass
+signoff-3, global route      0            0            0
+signoff-3, routed            0            0            3
+signoff-3, final (flow)      2            0            0
+signoff-3, sign-off          2 per corner 0            pass
+============================ ============ ============ ============
 
-The routed row of run signoff-3 is the flow's own slow extraction of
-``5_route.odb`` ahead of the ECO stage; its three fanout misses are
-repair buffers whose nets gained antenna diodes in the routed antenna
-repair, which the ECO stage's design repair sees.
+The routed row is the flow's slow extraction of ``5_route.odb`` ahead of
+the ECO stage; its three fanout misses are repair buffers whose nets gained
+antenna diodes, which the ECO stage's design repair mended. Sign-off of run
+signoff-3 ended SIGNOFF OPEN, 27 groups passed, with electrical open on two
+pins in both modes at every corner:
+
+::
+
+    u_row_queue.u_queue0_high.u_macro/A_DIN[21]  slow 1.654 ns (at most 0.595)
+    u_row_queue.u_queue1_high.u_macro/A_DIN[21]  typ 0.968 ns (0.476), fast 0.555 ns (0.380)
+
+Both hang on one net of 981 um on Metal2 and Metal3, driven by
+``wire19441`` (sg13g2_buf_1), which the ECO stage's ``repair_design`` put
+in: on the routed database every old net carries its extraction, and a net
+that repair makes had no parasitics at all (EST-0027, wire load models),
+so the smallest buffer looked enough. From commit 9bbe40e the ECO stage
+estimates every net from placement after the fill is removed and the
+incremental global route has started, reads the extraction again over it,
+so that only new nets keep the estimate, and repairs design again after
+hold repair.
+
+Run signoff-4 is ``make signoff`` at eight threads from an empty build
+folder at commit 9bbe40e. Final flow figures: setup +0.554 ns, hold
++0.023 ns, 0 slew, 0 load, 0 fanout. Sign-off with ``--record``: SIGNOFF
+PASS, electrical 19 of 19 items passed in both modes at every corner.
 
 5 Attempts that failed
 ======================

@@ -60,3 +60,20 @@ pin: sign-off's report lists four fanout violations in func at the slow
 corner and the flow three, which was not looked into further. Hold here is
 the worst over both corners and both modes; sign-off's worst hold is at the
 fast corner in func.
+
+4 Layer capacitances
+====================
+
+The correlation above holds for the final extraction. Before extraction,
+the global-route estimates use per-layer values, which were the open
+flow's platform values. ``scripts/fit_layer_rc.py`` fitted each layer's
+capacitance to run signoff-2's routed DEF and sign-off's slow SPEF (least
+squares over 11,988 nets longer than 50 um, coupling included): Metal5
+came out at 0.182 fF/um nominal against the platform's 0.086, and Metal2
+to Metal4 5 to 12% under the platform's values. The fitted values are in
+``flow/settings.tcl`` from commit e1371d1 (runs/electrical.rst, section 2).
+
+On run signoff-3 (commit e1371d1) the flow's final figures equal
+sign-off's again: setup +0.599 ns and hold +0.037 ns in the finish stage's
+summary, +0.5993 and +0.0372 ns in sign-off's figures, and the same two
+slew pins at the slow corner.

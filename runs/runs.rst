@@ -18,6 +18,9 @@ fast corner with the minimum RC that sign-off extracts, and the cell views
 that sign-off reads. Run pl-base is the RTL of run signoff-1 placed with
 that flow, run pre stopped at the clock tree stage of the first attempt
 (DPL-0036) and was run again after the fix of commit 86c71fc.
+Run elec-smoke ran the global route stage of commit e1371d1 on a tree
+database of an earlier RTL (before the lane search split), to try the
+detour buffers ahead of run signoff-3.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -51,4 +54,11 @@ cts-g                 a9350d9   global route -0.004     -0.004     -0.000    0  
 signoff-2             84da721   routed       +0.042     0.000      -0.058    0          0     .            signoff_2
 signoff-2             84da721   ECO          +0.398     0.000      +0.027    0          0     .            signoff_2
 signoff-2             84da721   sign-off     +0.398     0.000      +0.027    0          0     734,800      signoff_2
+elec-smoke            e1371d1+  global route -0.076     -0.076     +0.050    0          .     .            electrical
+signoff-3             e1371d1   global route +0.006     0.000      +0.050    0          .     .            electrical
+signoff-3             e1371d1   routed       +0.630     0.000      -0.046    0          0     .            electrical
+signoff-3             e1371d1   ECO          +0.599     0.000      +0.037    0          0     .            electrical
+signoff-3             e1371d1   sign-off     +0.599     0.000      +0.037    0          0     746,940      electrical
+signoff-4             9bbe40e   ECO          +0.554     0.000      +0.023    0          0     .            electrical
+signoff-4             9bbe40e   sign-off     +0.554     0.000      +0.023    0          0     746,830      electrical
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -17,19 +17,23 @@ The picture is the routed design of run signoff-2, drawn by
 
 ## Status
 
-**Not signed off.** Run signoff-2 ends in SIGNOFF OPEN (27 groups pass;
-electrical open with 35 slew and 27 load violations at the slow corner), and
-the release run `--release` in SIGNOFF FAIL on the same electrical item.
-Setup and hold in both modes at every corner, the clock targets and every
-own check are met.
-
-Run signoff-2 is `make signoff` at eight threads from an empty build
-folder; its stages were built from the flow of commit 84da721, and later
-commits change no stage's inputs (runs/signoff_2.rst). Its sign-off was run
-twice on the same database: the first run failed one slack item only
-because a stale pending row had nothing under it, and the second, with
-`--record`, is the one in `runs/signoff.csv`. Runs are listed in
-`runs/runs.rst`, and every miss stands in `signoff/pending` with its figure.
+**Signed off in run signoff-4.** Run signoff-4 is `make signoff` at eight
+threads (`THREADS=8 RLW_THREADS=8`) from an empty build folder in a clean
+checkout of commit 9bbe40e. Its sign-off with `--record` ended **SIGNOFF
+PASS** (28 groups passed; lock, frozen, rebuilt, levels, faults and record
+not applicable). Every own check passed: floorplan, scan shift (8 chains,
+longest 816), clock report (core_clk insertion 2.548 ns, skew 0.513 ns,
+92.4% gated; pix_clk 1.469/0.188; hclk 0.870/0.121; root-to-gate 0.859,
+0.924, 0.875, 0.887 ns), trunk report, four-state reset, and the failing
+cases of the clock and trunk reports. Sign-off setup +0.554 ns (func, slow,
+capture_queue to lane 0 hit_e1), hold +0.023 ns (fast, rasterizer FIFO
+write data to the pixel FIFO SRAM), electrical 19 of 19 items. The
+electrical fix is in runs/electrical.rst; `runs/signoff.csv` is from this
+run. The table below still gives run signoff-2's figures except where its
+rows say otherwise; it was not brought up to run signoff-4 before the
+session ended, and neither were the integration notes, the routed picture
+(still signoff-2's) or a release run for run signoff-4 (v1.0 stays the
+last tag, not signed off).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -49,11 +53,11 @@ because a stale pending row had nothing under it, and the second, with
 | core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-2 | met |
 | insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.547, pix 1.473, hclk 0.875 ns | signoff-2 | met |
 | skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.445, pix 0.185, hclk 0.126 ns | signoff-2 | met |
-| sign-off setup, both modes, every corner | 0 | +0.398 ns (func, slow) | signoff-2 | met |
-| sign-off hold, both modes, every corner | 0 | +0.027 ns (fast) | signoff-2 | met |
+| sign-off setup, both modes, every corner | 0 | +0.554 ns (func, slow) | signoff-4 | met |
+| sign-off hold, both modes, every corner | 0 | +0.023 ns (fast) | signoff-4 | met |
 | flow against sign-off timing | setup within 25 ps | equal to the picosecond (runs/rc_correlation.rst) | fin-test3, signoff-2 | met |
 | clocks (port registers, clock-pin slew) | sign-off group | pass, clock-pin slew 80 ps | signoff-2 | met |
-| electrical (slew, load, fanout) | sign-off group | 35 slew and 27 load violations at the slow corner | signoff-2 | open |
+| electrical (slew, load, fanout) | sign-off group | 19 of 19 items pass (signoff-2: 35 slew and 27 load violations) | signoff-4 | met |
 | antenna, structure, crossings, equivalence, gate simulation | sign-off groups | pass | signoff-2 | met |
 | LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-2 | met, density for the chip |
 | static IR drop | at most 3% per rail | 0.165% | signoff-2 | met |
