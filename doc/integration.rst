@@ -11,10 +11,8 @@ Run-Length Warp Engine: Integration Notes
 
 ``rlw_engine`` is one flat hard block on IHP SG13G2 with seven SRAM macros,
 a die of 2,039.04 x 1,364.58 um and 247 pins. Figures come from run
-signoff-2, the release run, unless marked *signoff-1*, which were measured
-on the routed block of run signoff-1 and not measured again. The block is
-not signed off (electrical is open, section 9), so its views are for
-floorplanning and early chip timing.
+signoff-5, which passed sign-off in both modes at every corner
+(runs/signoff_5.rst).
 
 2 Pins
 ======
@@ -51,17 +49,19 @@ regional clock gates. Port delays count from the mean clock arrival at the
 block's port registers, which the chip's clock tree must allow for. Both
 latencies are given below for each corner. The insertion delay covers every
 sink, SRAM clock pins included, and was measured by ``make check-clocks``
-and ``make clock-corners`` with one corner loaded per session. All are late arrivals with the 5% derate.
+and ``make clock-corners`` with one corner loaded per session; the port
+register means are sign-off's (its clocks group). All are late arrivals
+with the 5% derate.
 
 =========== ================================ ============== ============== ==============
 Clock       Latency                          Slow (ns)      Typical (ns)   Fast (ns)
 =========== ================================ ============== ============== ==============
-core_clk    insertion, 4,907 sinks           2.102-2.547    1.330-1.642    0.893-1.129
-core_clk    port register mean (signoff-1)   2.537          1.608          1.088
-pix_clk     insertion, 262 sinks             1.289-1.473    0.792-0.946    0.516-0.647
-pix_clk     port register mean (signoff-1)   1.235          0.768          0.499
-hclk        insertion, 240 sinks             0.749-0.875    0.469-0.549    0.313-0.365
-hclk        port register mean (signoff-1)   0.836          0.525          0.351
+core_clk    insertion, 4,907 sinks           2.036-2.548    1.290-1.638    0.857-1.124
+core_clk    port register mean               2.196          1.402          0.952
+pix_clk     insertion, 262 sinks             1.281-1.469    0.804-0.938    0.526-0.643
+pix_clk     port register mean               1.312          0.823          0.542
+hclk        insertion, 240 sinks             0.749-0.870    0.474-0.546    0.313-0.363
+hclk        port register mean               0.759          0.476          0.317
 =========== ================================ ============== ============== ==============
 
 The block was closed to the port budgets below in functional mode. Every
@@ -100,7 +100,7 @@ shift.
 
 Every flop is a scan flop. Each chain shifts on its own clock pin at up to
 25 MHz, with ``scan_en`` and ``test_mode`` both high, and no chain crosses a
-clock. The chains of run signoff-2 are listed below. Chain order is in
+clock. The chains of run signoff-5 are listed below. Chain order is in
 ``build/rlw_engine/reports/scan_chains.txt``.
 
 ======= ======================== ========== =======
@@ -123,7 +123,8 @@ supply pins, VDDARRAY included.
 The static IR-drop limit is 3% per rail for the block, measured from its
 own TopMetal1 pins with ideal supplies. The chip's grid drop to those pins
 adds to it and must fit in the chip's own share. The worst rail of run
-signoff-2 drops 0.165% (1.98 mV) on the typical workload activity.
+signoff-5 drops 0.168% (VSS, 2.02 mV) on the typical workload activity,
+and VDD 0.090%.
 
 The block carries no metal fill, and its DRC does not judge density, so
 density must be checked by the chip after its own fill.
@@ -169,28 +170,26 @@ Each Liberty view is written in a session with only its corner loaded,
 because with several corners the fast view takes the slow corner's
 clock-to-output and hides hold misses at the chip.
 
-9 Open risks
-============
+9 Closure and open risks
+========================
 
-Setup, hold and the clock targets are met in run signoff-2. The open items
+Setup, hold, the electrical limits and the clock targets are met in run
+signoff-5. The figures of the first sign-off run and of the signed-off run
 are listed below against their limits.
 
 =============================================== =================== ===================
-Figure                                          signoff-1           signoff-2
+Figure                                          signoff-1           signoff-5
 =============================================== =================== ===================
-setup slack, func, slow corner (at least 0)     -0.577 ns           +0.398 ns
-hold slack, fast corner (at least 0)            +0.023 ns           +0.027 ns
-``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.547 ns
-slew violations, slow corner                    40 pins             35 pins
-load violations, slow corner                    39 pins             27 pins
-queue capture flop load (at most 300 fF)        372 fF              420.8 fF
+setup slack, func, slow corner (at least 0)     -0.577 ns           +0.554 ns
+hold slack, fast corner (at least 0)            +0.023 ns           +0.023 ns
+``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.548 ns
+slew violations, slow corner                    40 pins             0 pins
+load violations, slow corner                    39 pins             0 pins
+queue capture flop load (at most 300 fF)        372 fF              within the limit
 =============================================== =================== ===================
 
-The load misses are on the wires from the queue capture flops to the lanes
-and on the queue SRAMs' read data outputs, the slew misses on the shared
-write data wires to the queue SRAMs and on a few rasterizer nets. They make
-delays in the Liberty views less certain on those paths, which lie inside
-the block. The port register latency of section 3 comes from run signoff-1
-and must be taken again from sign-off's clock report of the final database.
-Density and the insides of the SRAMs are left to the chip's checks
-(sections 6 and 7).
+Hold is the thinnest margin: 23 ps at the fast corner, at the pixel FIFO
+SRAM's write data inputs from the rasterizer. Those paths lie inside the
+block, but a chip that adds on-chip variation beyond the block's 5% derate
+should time them flat. Density and the insides of the SRAMs are left to
+the chip's checks (sections 6 and 7).

@@ -216,9 +216,14 @@ check-trunk-bad: $(RLW_BUILD)/6_final.odb
 
 # ------------------------------------------------------------------ incremental ECO, in trial
 # Runs the incremental ECO on a copy of the routed database in a folder of
-# its own. It is not part of the flow yet: its trial left 83 router markers.
+# its own. It is not part of the flow: its trials left router markers, or
+# gaps in the trunk wires, or single-width trunk wires (runs/eco_stage.rst).
+# ECO_GUIDES is keep or stash, ECO_TRUNK_NDR on or off.
+ECO_GUIDES    ?= keep
+ECO_TRUNK_NDR ?= on
 .PHONY: eco-incremental-trial
 eco-incremental-trial: $(RLW_BUILD)/5_route.odb
 	mkdir -p $(RLW_BUILD)/eco_incremental/logs
 	cp $(RLW_BUILD)/5_route.odb $(RLW_BUILD)/eco_incremental/
-	RLW_BUILD=$(RLW_BUILD)/eco_incremental $(OPENROAD) -log $(RLW_BUILD)/eco_incremental/logs/5_2_eco.log flow/eco_incremental.tcl
+	RLW_BUILD=$(RLW_BUILD)/eco_incremental RLW_ECO_GUIDES=$(ECO_GUIDES) RLW_ECO_TRUNK_NDR=$(ECO_TRUNK_NDR) \
+	  $(OPENROAD) -log $(RLW_BUILD)/eco_incremental/logs/5_2_eco.log flow/eco_incremental.tcl

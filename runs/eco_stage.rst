@@ -186,3 +186,77 @@ marker and on a missing report::
   session on the stage's files. Those files were not kept, so the
   difference was not explained.
 - Sign-off was not run on any database of this stage.
+
+6 Second trial: only the touched nets routed again
+===================================================
+
+Runs eco-keep, eco-stash, eco-ndr and eco-keep-r2 ran
+``flow/eco_incremental.tcl`` (as committed with this section) at four
+threads, each on its own copy of the routed database of run signoff-5
+(``5_route.odb``, commit dacfdd3). The repair in it is the ECO stage's,
+step for step, so that only the routing differs from the stage of the flow:
+the database is extracted by a session of its own, cells that the repair did
+not add or resize stay LOCKED during legalization, and only the nets of new
+or resized cells and the nets whose pins changed lose their wires. The
+routed wiring of every net was compared between the databases with
+``scripts/eco_wires.py`` on their DEF files.
+
+The repair was the same in all three first rounds: 123 cells added (5
+buffers from design repair, 86 hold buffers, the rest from the second design
+repair and the detour search), none resized or moved, and 246 nets routed
+again while 48,343 kept their wires.
+
+============ ======= ========== ========= ======== ======= ========= ========= =========
+Run          Guides  Trunk rule Nets      Markers  Route   Stage     Setup     Hold
+                                again              (min)   (min)     (ns)      (ns)
+============ ======= ========== ========= ======== ======= ========= ========= =========
+signoff-5    all     on         every net 0        .       25 (8 th) +0.554    +0.023
+eco-keep     all     on         246       0        11.0    25.9      +0.630    -0.051
+eco-stash    touched on         246       76       .       .         .         .
+eco-ndr      all     off        246       0        12.4    29.9      +0.630    +0.041
+============ ======= ========== ========= ======== ======= ========= ========= =========
+
+Setup and hold are the stage's own figures after extraction in a session of
+its own (slow corner and the worse of both corners); signoff-5's row is its
+ECO stage, which sign-off matched. Before the repair the database read
++0.630 ns and -0.046 ns.
+
+- eco-keep: the router reported no marker, but it changed the wiring of
+  207 nets that kept their wires, among them all 30 trunk nets, which carry
+  the double width and spacing rule, and 5 tree nets. ``trunk_ungated_1_net``
+  lost its Metal4 wire from y 957.6 to 1,063.0 um, so the trunk is open
+  there, and ``trunk_ungated_4_net`` lost 168 um of Metal5. Extraction then
+  gives the trunk less load: the launch clock of the mesh SRAM's write data
+  registers arrives 0.10 ns earlier at the fast corner (0.805 to 0.704 ns),
+  and hold at ``u_mesh_store.u_sram.u_macro/A_DIN[12]`` reads -0.051 ns.
+- eco-stash (the method of the first trial): the first pass left 584
+  markers, the seventh 76, the eighth 76 again, and the run was stopped by
+  hand. This is the first trial's result again (83 markers).
+- eco-ndr: the double-spacing rule was taken off the 30 trunk nets for the
+  route and put back after it. No trunk segment moved, but the router wrote
+  every trunk segment back at the default width (TAPER), so the trunk loses
+  its double width. That changes the clock design, so the variant was not
+  taken into the flow, although its figures are the best of the three.
+- eco-keep-r2, a second round on eco-keep's database to repair the hold
+  miss, stopped in design repair with RSZ-0074 (the global route of net
+  ``_20219_`` reached 1 of its 2 pins).
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_42065_/X'
+        and net '_20219_' at grid (1011600, 846000): found route to 1 pins, expected 2
+
+Three methods have now missed the incremental ECO: guides taken off the
+kept nets (router markers), guides kept (gaps in the trunk with no marker),
+and guides kept with the trunk rule off (single-width trunk). What limits
+it is the router's handling of the trunk nets, whose double-width wires it
+reads back from the database and routes again. The flow's ECO stage
+therefore still takes out every signal wire and routes again on the kept
+guides; with that stage, run signoff-5 passed sign-off, LVS included. The
+routed time of the incremental route, 11 minutes at four threads for 246
+nets, against 25 minutes for the whole stage at eight threads, is its best
+figure.
+
+Not checked: whether the eco-ndr database, or eco-keep's after a second
+round, would pass sign-off (neither was run through it), and whether
+holding the trunk nets as special wires during the route would keep them.

@@ -21,6 +21,9 @@ that flow, run pre stopped at the clock tree stage of the first attempt
 Run elec-smoke ran the global route stage of commit e1371d1 on a tree
 database of an earlier RTL (before the lane search split), to try the
 detour buffers ahead of run signoff-3.
+Runs eco-keep, eco-stash, eco-ndr and eco-keep-r2 are trials of the
+incremental ECO on run signoff-5's routed database; eco-stash was stopped
+by hand at 76 router markers and eco-keep-r2 stopped with RSZ-0074.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -60,5 +63,12 @@ signoff-3             e1371d1   routed       +0.630     0.000      -0.046    0  
 signoff-3             e1371d1   ECO          +0.599     0.000      +0.037    0          0     .            electrical
 signoff-3             e1371d1   sign-off     +0.599     0.000      +0.037    0          0     746,940      electrical
 signoff-4             9bbe40e   ECO          +0.554     0.000      +0.023    0          0     .            electrical
-signoff-4             9bbe40e   sign-off     +0.554     0.000      +0.023    0          0     746,830      electrical
+signoff-4             9bbe40e   sign-off     +0.554     0.000      +0.023    0          0     746,827      electrical
+signoff-5             dacfdd3   routed       +0.630     0.000      -0.046    0          0     .            signoff_5
+signoff-5             dacfdd3   ECO          +0.554     0.000      +0.023    0          0     .            signoff_5
+signoff-5             dacfdd3   sign-off     +0.554     0.000      +0.023    0          0     746,827      signoff_5
+eco-keep              dacfdd3+  ECO          +0.630     0.000      -0.051    .          0     .            eco_stage (section 6)
+eco-stash             dacfdd3+  ECO          -          -          -         .          76    .            eco_stage (section 6)
+eco-ndr               dacfdd3+  ECO          +0.630     0.000      +0.041    .          0     .            eco_stage (section 6)
+eco-keep-r2           dacfdd3+  ECO          -          -          -         .          -     .            eco_stage (section 6)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
