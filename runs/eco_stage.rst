@@ -249,14 +249,57 @@ ECO stage, which sign-off matched. Before the repair the database read
 Three methods have now missed the incremental ECO: guides taken off the
 kept nets (router markers), guides kept (gaps in the trunk with no marker),
 and guides kept with the trunk rule off (single-width trunk). What limits
-it is the router's handling of the trunk nets, whose double-width wires it
-reads back from the database and routes again. The flow's ECO stage
-therefore still takes out every signal wire and routes again on the kept
-guides; with that stage, run signoff-5 passed sign-off, LVS included. The
-routed time of the incremental route, 11 minutes at four threads for 246
-nets, against 25 minutes for the whole stage at eight threads, is its best
-figure.
+them is the router's handling of the trunk nets, whose double-width wires it
+reads back from the database and routes again in part. Until the fourth
+method (section 7), the flow's ECO stage took out every signal wire and
+routed again on the kept guides; with that stage, run signoff-5 passed
+sign-off, LVS included.
 
 Not checked: whether the eco-ndr database, or eco-keep's after a second
-round, would pass sign-off (neither was run through it), and whether
-holding the trunk nets as special wires during the route would keep them.
+round, would pass sign-off (neither was run through it).
+
+7 Fourth method: the trunk routed again with the touched nets
+=============================================================
+
+The gaps found in run eco-keep were on trunk nets, which the router had
+read back with their double-width rule and then routed again in part; the
+other nets whose wiring it changed were not searched for gaps there. The ECO
+stage of ``flow/eco.tcl`` therefore takes the wires off the touched nets
+and off the 30 trunk nets, keeps every net's guides and every other wire,
+and routes once. The trunk is then routed from its guides under its rule,
+as in the routing stage. The rest is the method of section 6: extraction
+in a session of its own, the stage's repair step for step, unchanged cells
+LOCKED during legalization.
+
+Run signoff-6 ran this stage at eight threads on run signoff-5's routed
+database (runs/signoff_6.rst) and passed sign-off, LVS and the routing
+group's open-net check included. Its summary, ``reports/eco_summary.txt``:
+
+::
+
+    before   setup    0.630  tns     0.000  hold   -0.046
+    after    setup    0.630  tns     0.000  hold    0.041
+    cells 123 new, 0 resized, 0 moved; nets routed again 276 (30 trunk), kept 48313
+    router markers 0; detailed route 7.3 minutes, stage 17.5 minutes
+
+=================== ============ ============ ===========
+Figure              signoff-5    signoff-6    eco-keep
+=================== ============ ============ ===========
+nets routed again   every net    276          246
+router markers      0            0            0
+detailed route      .            7.3 min      11.0 min
+stage               25 min       17.5 min     25.9 min
+threads             8            8            4
+setup (ns)          +0.554       +0.630       +0.630
+hold (ns)           +0.023       +0.041       -0.051
+=================== ============ ============ ===========
+
+Compared on the DEF files with ``scripts/eco_wires.py``, 199 nets that kept
+their wires were changed by the router, which rips up neighbours where it
+repairs (5 of them tree nets). Each trunk net came back within 6.4 um of
+its routed length (``trunk_ungated_1_net`` 186.30 to 188.22 um), with its
+long Metal3 to Metal5 runs at the rule's width as before.
+
+The stage routes once. A second round, which section 6 tried on eco-keep's
+database, stopped in design repair with RSZ-0074, so the stage has no
+rounds; it needed none here, since one round met every limit.
