@@ -26,19 +26,7 @@ source flow/corners.tcl
 source flow/route_setup.tcl
 source flow/electrical.tcl
 
-# Extraction rewrites every wire as one path from its driver, which the
-# router then misreads on the nets that it keeps (DRT-1010, run eco-trial).
-# The database is therefore extracted by a session of its own.
-proc extract_apart {database base} {
-  set script $base.extract.tcl
-  set handle [open $script w]
-  puts $handle "source flow/settings.tcl"
-  puts $handle "source flow/corners.tcl"
-  puts $handle "read_db $database"
-  puts $handle "write_corner_spefs $base {slow fast}"
-  close $handle
-  exec openroad -exit -no_init -threads $::thread_count -log $base.extract.log $script >@ stdout 2>@ stderr
-}
+source flow/eco_lib.tcl
 
 # ------------------------------------------------------------------ read
 extract_apart $build_dir/$input_db.odb $build_dir/${output_db}_before
@@ -47,116 +35,11 @@ route_layers
 set block [ord::get_db_block]
 read_corner_spefs $build_dir/${output_db}_before {slow fast}
 
-proc timing_line {label} {
-  return [format "%-8s setup %8.3f  tns %9.3f  hold %8.3f" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
 set before [timing_line before]
 puts $before
 
-# ------------------------------------------------------------------ snapshots
-proc instance_places {} {
-  set places [dict create]
-  foreach inst [$::block getInsts] {
-    dict set places [$inst getName] \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# Nets on new, resized and moved cells, and nets whose pins changed.
-proc touched_nets {places pins} {
-  set touched [dict create]
-  set cells {new 0 resized 0 moved 0}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $places $name]} {
-      dict incr cells new
-    } elseif {[lindex [dict get $places $name] 0] ne [lindex $place 0]} {
-      dict incr cells resized
-    } elseif {[dict get $places $name] ne $place} {
-      dict incr cells moved
-    } else {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-  dict for {name names} [net_pins] {
-    if {![dict exists $pins $name] || [dict get $pins $name] ne $names} {
-      dict set touched $name 1
-    }
-  }
-  puts "cells changed: [dict get $cells new] new, [dict get $cells resized] resized, [dict get $cells moved] moved"
-  return [dict keys $touched]
-}
-
-# Only new and resized cells move in legalization.
-proc legalize_changed {places} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
-        && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # ------------------------------------------------------------------ repair
-set clock_cells [get_cells {trunk_* region_root_* leaf_root_* tree_* route_pad_* pix_clk_root hclk_root}]
-set_dont_touch $clock_cells
-
-remove_fillers
-set places [instance_places]
-set pins   [net_pins]
-set cells_before [llength [$block getInsts]]
-global_route -start_incremental
-estimate_parasitics -placement
-read_corner_spefs $build_dir/${output_db}_before {slow fast}
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold  -hold_margin  $eco_hold_margin
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-legalize_changed $places
-global_route -end_incremental
-
-global_route -start_incremental
-detour_buffers $detour_buffer_cell eco_detour $detour_ratio $detour_excess $detour_near
-legalize_changed $places
-global_route -end_incremental
-unset_dont_touch $clock_cells
-puts "cells added by repair: [expr {[llength [$block getInsts]] - $cells_before}]"
+eco_repair $build_dir/${output_db}_before
 set repair_minutes [expr {([clock seconds] - $stage_start) / 60.0}]
 
 # ------------------------------------------------------------------ wires
@@ -167,7 +50,8 @@ proc destroy_wire {net} {
   }
 }
 
-set touched [touched_nets $places $pins]
+set touched [touched_nets $eco_places $eco_pins]
+puts "cells changed: [dict get $cells_changed new] new, [dict get $cells_changed resized] resized, [dict get $cells_changed moved] moved"
 foreach name $touched {
   destroy_wire [$block findNet $name]
 }

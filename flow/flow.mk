@@ -39,7 +39,7 @@ INPUTS_cts           := flow/cts.tcl flow/corners.tcl flow/clock_lib.tcl $(FLOW_
 INPUTS_clock_balance := flow/clock_balance.tcl flow/corners.tcl flow/route_setup.tcl flow/clock_lib.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_global_route  := flow/global_route.tcl flow/corners.tcl flow/route_setup.tcl flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_route         := flow/route.tcl flow/corners.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-INPUTS_eco           := flow/eco.tcl flow/corners.tcl flow/route_setup.tcl flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_eco           := flow/eco.tcl flow/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_finish        := flow/finish.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 
 .PHONY: FORCE
