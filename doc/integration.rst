@@ -11,8 +11,8 @@ Run-Length Warp Engine: Integration Notes
 
 ``rlw_engine`` is one flat hard block on IHP SG13G2 with seven SRAM macros,
 a die of 2,039.04 x 1,364.58 um and 247 pins. Figures come from run
-signoff-5, which passed sign-off in both modes at every corner
-(runs/signoff_5.rst).
+signoff-6, which passed sign-off in both modes at every corner
+(runs/signoff_6.rst).
 
 2 Pins
 ======
@@ -56,12 +56,12 @@ with the 5% derate.
 =========== ================================ ============== ============== ==============
 Clock       Latency                          Slow (ns)      Typical (ns)   Fast (ns)
 =========== ================================ ============== ============== ==============
-core_clk    insertion, 4,907 sinks           2.036-2.548    1.290-1.638    0.857-1.124
-core_clk    port register mean               2.196          1.402          0.952
-pix_clk     insertion, 262 sinks             1.281-1.469    0.804-0.938    0.526-0.643
-pix_clk     port register mean               1.312          0.823          0.542
-hclk        insertion, 240 sinks             0.749-0.870    0.474-0.546    0.313-0.363
-hclk        port register mean               0.759          0.476          0.317
+core_clk    insertion, 4,907 sinks           2.038-2.553    1.295-1.642    0.860-1.126
+core_clk    port register mean               2.197          1.403          0.953
+pix_clk     insertion, 262 sinks             1.283-1.467    0.808-0.939    0.528-0.644
+pix_clk     port register mean               1.313          0.824          0.542
+hclk        insertion, 240 sinks             0.755-0.863    0.477-0.541    0.315-0.360
+hclk        port register mean               0.760          0.477          0.318
 =========== ================================ ============== ============== ==============
 
 The block was closed to the port budgets below in functional mode. Every
@@ -100,7 +100,7 @@ shift.
 
 Every flop is a scan flop. Each chain shifts on its own clock pin at up to
 25 MHz, with ``scan_en`` and ``test_mode`` both high, and no chain crosses a
-clock. The chains of run signoff-5 are listed below. Chain order is in
+clock. The chains of run signoff-6 are listed below. Chain order is in
 ``build/rlw_engine/reports/scan_chains.txt``.
 
 ======= ======================== ========== =======
@@ -123,8 +123,8 @@ supply pins, VDDARRAY included.
 The static IR-drop limit is 3% per rail for the block, measured from its
 own TopMetal1 pins with ideal supplies. The chip's grid drop to those pins
 adds to it and must fit in the chip's own share. The worst rail of run
-signoff-5 drops 0.168% (VSS, 2.02 mV) on the typical workload activity,
-and VDD 0.090%.
+signoff-6 drops 0.170% (VSS, 2.04 mV) on the typical workload activity,
+and VDD 0.091%.
 
 The block carries no metal fill, and its DRC does not judge density, so
 density must be checked by the chip after its own fill.
@@ -174,22 +174,22 @@ clock-to-output and hides hold misses at the chip.
 ========================
 
 Setup, hold, the electrical limits and the clock targets are met in run
-signoff-5. The figures of the first sign-off run and of the signed-off run
+signoff-6. The figures of the first sign-off run and of the signed-off run
 are listed below against their limits.
 
 =============================================== =================== ===================
-Figure                                          signoff-1           signoff-5
+Figure                                          signoff-1           signoff-6
 =============================================== =================== ===================
-setup slack, func, slow corner (at least 0)     -0.577 ns           +0.554 ns
-hold slack, fast corner (at least 0)            +0.023 ns           +0.023 ns
-``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.548 ns
+setup slack, func, slow corner (at least 0)     -0.577 ns           +0.630 ns
+hold slack, fast corner (at least 0)            +0.023 ns           +0.041 ns
+``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.553 ns
 slew violations, slow corner                    40 pins             0 pins
 load violations, slow corner                    39 pins             0 pins
 queue capture flop load (at most 300 fF)        372 fF              within the limit
 =============================================== =================== ===================
 
-Hold is the thinnest margin: 23 ps at the fast corner, at the pixel FIFO
-SRAM's write data inputs from the rasterizer. Those paths lie inside the
+Hold is the thinnest margin: 41 ps at the fast corner, at a pixel FIFO
+SRAM's address inputs from the FIFO's write pointer. Those paths lie inside the
 block, but a chip that adds on-chip variation beyond the block's 5% derate
 should time them flat. Density and the insides of the SRAMs are left to
 the chip's checks (sections 6 and 7).

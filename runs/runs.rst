@@ -24,6 +24,8 @@ detour buffers ahead of run signoff-3.
 Runs eco-keep, eco-stash, eco-ndr and eco-keep-r2 are trials of the
 incremental ECO on run signoff-5's routed database; eco-stash was stopped
 by hand at 76 router markers and eco-keep-r2 stopped with RSZ-0074.
+Runs signoff-6 and signoff-7 started from run signoff-5's build folder,
+with every stage before the ECO up to date by content.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -71,4 +73,7 @@ eco-keep              dacfdd3+  ECO          +0.630     0.000      -0.051    .  
 eco-stash             dacfdd3+  ECO          -          -          -         .          76    .            eco_stage (section 6)
 eco-ndr               dacfdd3+  ECO          +0.630     0.000      +0.041    .          0     .            eco_stage (section 6)
 eco-keep-r2           dacfdd3+  ECO          -          -          -         .          -     .            eco_stage (section 6)
+signoff-6             981ccaf   ECO          +0.630     0.000      +0.041    0          0     .            signoff_6
+signoff-6             981ccaf   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_6
+signoff-7             8709dbe   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_6 (section 7)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -12,52 +12,60 @@ on core_clk.
 
 ![routed layout](doc/layout_route.png)
 
-The picture is the routed design of run signoff-5, drawn by
+The picture is the routed design of run signoff-6, drawn by
 `make picture-routed` (`scripts/layout_picture.tcl`).
 
 ## Status
 
-**Signed off in run signoff-5.** Run signoff-5 is `make signoff` at eight
-threads (`THREADS=8 RLW_THREADS=8`) from an empty build folder in a clean
-checkout of commit dacfdd3, whose flow inputs are those of commit 9bbe40e.
-Its sign-off with `--record` ended **SIGNOFF PASS** (29 groups passed, the
-locked limits compared; frozen, rebuilt, levels, faults and record not
-applicable), and every own check passed. Run signoff-4, the same flow from
-an empty build folder at commit 9bbe40e, had passed with the same figures to
-the last digit. The release run on run signoff-5's database ended
-SIGNOFF PASS too (30 groups passed, the recorded
-figures compared). Figures below are from run signoff-5 (runs/signoff_5.rst)
-unless a row names another run; `runs/signoff.csv` is from it.
+**Signed off in run signoff-6, repeated at commit 8709dbe as run
+signoff-7.** Run signoff-6 is `make signoff` at eight threads
+(`THREADS=8 RLW_THREADS=8`) in a clean checkout of commit 91da9e7 with the
+ECO stage of commit 981ccaf, started on a copy of run signoff-5's build
+folder: every stage up to the detailed route was up to date by its content
+stamp, and the run made the ECO stage, the finish stage, the own checks and
+the sign-off. Its sign-off with `--record` ended **SIGNOFF PASS** (29 groups
+passed, the locked limits compared; frozen, rebuilt, levels, faults and
+record not applicable), every own check passed, and the release run on its
+database (`--release`) ended **SIGNOFF PASS**, 30 groups passed. Run
+signoff-7 made the ECO stage onward again at commit 8709dbe, whose only
+flow change moves the ECO procedures into a shared file: the final DEF,
+netlists, SPEFs and GDS came out equal to run signoff-6's apart from dates,
+and its sign-off with `--record` ended SIGNOFF PASS, 29 groups, with every
+own check passing and the same recorded figures. Run signoff-5, `make signoff` from an empty build
+folder at commit dacfdd3 (the flow before the incremental ECO stage), also
+passed, 29 groups, with figures equal to run signoff-4's to the last digit.
+Figures below are from run signoff-6 (runs/signoff_6.rst) unless a row
+names another run; `runs/signoff.csv` is from it.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained throughput | at most 512 core cycles per full row | 512 | signoff-5, bench +test=throughput | met |
-| pixel FIFO underruns, sustained workload | 0 | 0 | signoff-5, bench +test=workload | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants caught | 11 of 11 runs; 100% and 100%; 28 of 30, 19 of 20 | signoff-5 | met |
+| sustained throughput | at most 512 core cycles per full row | 512 | signoff-6, bench +test=throughput | met |
+| pixel FIFO underruns, sustained workload | 0 | 0 | signoff-6, bench +test=workload | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants caught | 11 of 11 runs; 100% and 100%; 28 of 30, 19 of 20 | signoff-6 | met |
 | surviving mutants | a test or a proof for each | 3 proved equivalent (`make prove-mutants`, fails on non-equivalent mutants with `make prove-mutants-bad`) | commit fe83390 | met |
-| standard cells | plan about 31,000 (limits: 62,000, bar 93,000) | 36,856 without buffers and ties; 46,012 synthesized, 43,467 placed | signoff-5 | over the plan, under the limit |
-| outline | die at most 2,782,434 um2, core aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996 (2,023.68 x 1,349.46 um) | signoff-5 | met |
-| utilization | reported | 55.8% at the floorplan, 57.3% placed | signoff-5 | . |
-| floorplan and scan targets (own check) | all items | pass | signoff-5 | met |
-| scan shift through every chain (own check) | every chain in order | 8 chains, longest 816 flops, routed netlist | signoff-5 | met |
-| no unknown control output after reset (own check, Icarus) | none | pass on the routed netlist | signoff-5 | met |
-| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.859, 0.924, 0.875, 0.887 ns | signoff-5 | met |
-| enable setup of each regional gate, slow (trunk report) | at least 0 | 6.215, 6.066, 5.890, 5.759 ns | signoff-5 | met |
-| enable hold of each regional gate, fast (trunk report) | at least 0 | 0.646, 0.691, 0.719, 0.753 ns | signoff-5 | met |
-| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-5 | met |
-| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.548, pix 1.469, hclk 0.870 ns | signoff-5 | met |
-| skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.513, pix 0.188, hclk 0.121 ns | signoff-5 | met |
-| sign-off setup, both modes, every corner | 0 | +0.554 ns (func, slow) | signoff-5 | met |
-| sign-off hold, both modes, every corner | 0 | +0.023 ns (fast) | signoff-5 | met |
-| flow against sign-off timing | setup within 25 ps | equal to the picosecond (ECO stage and sign-off both +0.554 and +0.023 ns) | signoff-5 | met |
-| clocks (port registers, clock-pin slew) | sign-off group | pass, port register skew 0.207 ns at most, clock-pin slew 78.5 ps | signoff-5 | met |
-| electrical (slew, load, fanout) | sign-off group | 19 of 19 items pass | signoff-5 | met |
-| antenna, structure, crossings, equivalence, gate simulation | sign-off groups | pass | signoff-5 | met |
-| LVS, DRC | clean, no waiver | pass (0 opens, 0 shorts); DRC density not checked by the command | signoff-5 | met, density for the chip |
-| static IR drop | at most 3% per rail | 0.168% (VSS), 0.090% (VDD) | signoff-5 | met |
-| power | reported | 23.61 mW at typical on the workload run | signoff-5 | . |
-| hand-off views | built, agreeing with flat timing within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247 (`make check-views`; the damaged copy fails) | signoff-5 | met |
-| ECO stage | incremental: only touched nets routed again | not met: the stage still takes out every signal wire (25 minutes at eight threads); three incremental methods missed (runs/eco_stage.rst) | eco-keep, eco-stash, eco-ndr | open |
+| standard cells | plan about 31,000 (limits: 62,000, bar 93,000) | 36,856 without buffers and ties; 46,012 synthesized, 43,467 placed | signoff-6 | over the plan, under the limit |
+| outline | die at most 2,782,434 um2, core aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996 (2,023.68 x 1,349.46 um) | signoff-6 | met |
+| utilization | reported | 55.8% at the floorplan, 57.3% placed | signoff-6 | . |
+| floorplan and scan targets (own check) | all items | pass | signoff-6 | met |
+| scan shift through every chain (own check) | every chain in order | 8 chains, longest 816 flops, routed netlist | signoff-6 | met |
+| no unknown control output after reset (own check, Icarus) | none | pass on the routed netlist | signoff-6 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.857, 0.924, 0.878, 0.887 ns | signoff-6 | met |
+| enable setup of each regional gate, slow (trunk report) | at least 0 | 6.200, 6.028, 5.922, 5.739 ns | signoff-6 | met |
+| enable hold of each regional gate, fast (trunk report) | at least 0 | 0.652, 0.705, 0.712, 0.758 ns | signoff-6 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-6 | met |
+| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.553, pix 1.467, hclk 0.863 ns | signoff-6 | met |
+| skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.515, pix 0.184, hclk 0.108 ns | signoff-6 | met |
+| sign-off setup, both modes, every corner | 0 | +0.630 ns (func, slow) | signoff-6 | met |
+| sign-off hold, both modes, every corner | 0 | +0.041 ns (fast) | signoff-6 | met |
+| flow against sign-off timing | setup within 25 ps | equal to the picosecond (ECO stage and sign-off both +0.630 and +0.041 ns) | signoff-6 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | pass, port register skew 0.205 ns at most, clock-pin slew 79.6 ps | signoff-6 | met |
+| electrical (slew, load, fanout) | sign-off group | 19 of 19 items pass | signoff-6 | met |
+| antenna, structure, crossings, equivalence, gate simulation | sign-off groups | pass | signoff-6 | met |
+| LVS, DRC | clean, no waiver | pass (0 opens, 0 shorts); DRC density not checked by the command | signoff-6 | met, density for the chip |
+| static IR drop | at most 3% per rail | 0.170% (VSS), 0.091% (VDD) | signoff-6 | met |
+| power | reported | 23.61 mW at typical on the workload run | signoff-6 | . |
+| hand-off views | built, agreeing with flat timing within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247 (`make check-views`; the damaged copy fails) | signoff-6 | met |
+| ECO stage | incremental: only touched nets routed again | 276 nets routed again (30 of them the trunk), 48,313 kept, 0 router markers, 17.5 minutes at eight threads against 25 for the full reroute; one round (runs/eco_stage.rst, section 7) | signoff-6 | met, one round |
 
 ### Closed
 - Specification, interface, design reviews (R1 to R11, S1 to S4, and T1 to
@@ -66,28 +74,29 @@ unless a row names another run; `runs/signoff.csv` is from it.
 - The lane search split: the first lane stage holds only the wire from the
   capture register and the compares, the select moves into the second, and
   each queue has its own address registers. Setup went from -0.577 ns (run
-  signoff-1) to +0.554 ns at sign-off.
+  signoff-1) to +0.630 ns at sign-off (run signoff-6).
 - Every stage times the slow corner with maximum RC and the fast corner with
   minimum RC, with the cell views that sign-off reads, and fitted layer
   capacitances; the flow's final timing equals sign-off's.
 - Leaf gates cloned by size and across gaps, with an insertion budget of
-  2.58 ns (doc/specification.rst, section 4.4); core_clk insertion 2.548 ns.
+  2.58 ns (doc/specification.rst, section 4.4); core_clk insertion 2.553 ns.
 - Electrical: design repair with margins on the global routes, a buffer at
   the far end of each net whose global route detours round an SRAM, and
   placement estimates for nets that the ECO stage makes (runs/electrical.rst);
   19 of 19 items pass, from 35 slew and 27 load violations in run signoff-2.
+- The ECO stage routes again only the nets that its repair touched and the
+  trunk nets, after three methods that missed (router markers, gaps in the
+  trunk with no marker, a single-width trunk); runs/eco_stage.rst.
 - Trunk report and enable budget, integration notes, hand-off views and
   their check.
 
 ### Open
-- The ECO stage still takes out and routes again every signal wire. Three
-  incremental methods were tried (runs/eco_stage.rst): guides taken off the
-  kept nets left 83 and 76 router markers; guides kept routed the 246
-  touched nets in 11 minutes at four threads with no marker, but the router
-  routed the 30 trunk nets again and left gaps in their Metal4 wires, with
-  no marker; the trunk rule taken off for the route kept the trunk in place
-  but wrote it back at single width. None is in the flow
-  (`make eco-incremental-trial`).
+- The ECO stage runs one round. A second round, tried on a trial database,
+  stopped in design repair with RSZ-0074, so the stage cannot yet repeat
+  while it converges; one round met every limit in run signoff-6.
+- Runs signoff-6 and signoff-7 start from run signoff-5's routed database;
+  no run has made the present flow from an empty build folder, though its
+  stages before the ECO are unchanged by content from run signoff-5's.
 - DRC density is not checked by the command; the block carries no fill and
   leaves density to the chip.
 - Weaknesses: the mutant proofs assume functional mode and model the SRAMs
@@ -98,10 +107,11 @@ unless a row names another run; `runs/signoff.csv` is from it.
 
 ## Release
 
-Release 1.1 goes out from the final database of run signoff-5 at the commit
-that carries this README; `signoff run signoff/rlw_engine.toml --release`
-on that database ended SIGNOFF PASS, 30 groups passed
-(runs/signoff_5.rst). Release 1.0 (tag v1.0, run signoff-2) was not signed
+Release 1.1 (tag v1.1) goes out from the final database of run signoff-6 at
+the commit that carries this README; run signoff-7 made the same database
+at commit 8709dbe. `signoff run signoff/rlw_engine.toml --release` on run
+signoff-6's database ended SIGNOFF PASS, 30 groups passed
+(runs/signoff_6.rst). Release 1.0 (tag v1.0, run signoff-2) was not signed
 off: electrical was open.
 
 ## Documents
@@ -113,7 +123,8 @@ off: electrical was open.
 | doc/design_review.rst | review cases of the plan and the test that covers each |
 | doc/integration.rst | pins, clocks, budgets, resets, scan, power, views and risks for chip integration |
 | runs/runs.rst | table of flow runs, with a record of each that decided something |
-| runs/signoff_5.rst | the signed-off run: stage figures, sign-off lines, worst paths, own checks, views |
+| runs/signoff_6.rst | the signed-off run: stage figures, sign-off lines, worst paths, own checks, views |
+| runs/signoff_5.rst | the run from an empty build folder before the incremental ECO stage |
 | runs/signoff_2.rst | the release 1.0 run (not signed off) |
 | runs/eco_stage.rst | the incremental ECO trials |
 | runs/signoff.csv | figures of each recorded sign-off run (written by `signoff run --record`) |
@@ -139,11 +150,13 @@ kit in `$PDK_ROOT/ihp-sg13g2`.
    which fails on an unconstrained endpoint or a constraint that matches
    nothing
 4. the floorplan and scan target check and the scan shift simulation on the
-   placed database, each also run on a damaged copy that it must fail
+   placed database, and the four-state reset check on the synthesized
+   netlist, each also run on a damaged copy that it must fail
 
 `make signoff` runs every stage to GDS (synthesis, floorplan, grid,
 placement with scan, clock trees, tree balance on global routes, global
-route with repair, detailed route, ECO, finish), then the own checks
+route with repair, detailed route, ECO with only the touched and the trunk
+nets routed again, finish), then the own checks
 (floorplan check, scan shift on the routed netlist, clock report and trunk
 report each with their failing cases, four-state reset) and the whole
 sign-off with `--record`. A failed own check does not hold back the
