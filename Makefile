@@ -28,7 +28,9 @@ early: $(BUILD)/3_place.odb
 
 # ---------------------------------------------------------------- continuous integration
 # The -bad targets run a check on a damaged copy and pass only if it fails.
-ci: test place early check-floorplan check-floorplan-bad check-scan check-scan-bad check-four-state check-four-state-bad
+# The base runs its bench; revision 2 runs its bench, coverage and mutants
+# on the patched copy.
+ci: bench eco-test place early check-floorplan check-floorplan-bad check-scan check-scan-bad check-four-state check-four-state-bad
 
 # ---------------------------------------------------------------- sign-off
 # The own checks run on the routed database and its netlist, and the

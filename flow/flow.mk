@@ -14,7 +14,7 @@ FLOW_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 
 OPENROAD := openroad -exit -no_init -threads $(RLW_THREADS)
 
-.PHONY: synth floorplan pdn place cts global_route route eco finish check-floorplan check-scan check-scan-final check-floorplan-bad check-scan-bad check-clocks check-clocks-bad
+.PHONY: synth floorplan pdn place cts global_route route eco-repair finish check-floorplan check-scan check-scan-final check-floorplan-bad check-scan-bad check-clocks check-clocks-bad
 
 synth:     $(RLW_BUILD)/1_synth.v
 floorplan: $(RLW_BUILD)/2_1_floorplan.odb
@@ -23,7 +23,7 @@ place:     $(RLW_BUILD)/3_place.odb
 cts:       $(RLW_BUILD)/4_cts.odb
 global_route: $(RLW_BUILD)/5_1_grt.odb
 route:     $(RLW_BUILD)/5_route.odb
-eco:       $(RLW_BUILD)/5_2_eco.odb
+eco-repair: $(RLW_BUILD)/5_2_eco.odb
 finish:    $(RLW_BUILD)/6_final.gds
 
 # ------------------------------------------------------------------ input stamps

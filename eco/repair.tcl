@@ -1,0 +1,86 @@
+# ==============================================================================
+# repair.tcl : revision 2 repair rounds on sign-off's parasitics
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+file mkdir $report_dir
+
+# ------------------------------------------------------------------ read
+source flow/corners.tcl
+source flow/route_setup.tcl
+source flow/electrical.tcl
+source flow/eco_lib.tcl
+source eco/eco_lib.tcl
+set database $build_dir/eco_2_route.odb
+read_stage $database {slow fast}
+route_layers
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+set rounds_limit 3
+
+# The cells of the release 1.1 database keep their sizes, so that the kept
+# placement holds: only new cells and buffers change in a round.
+set base_cells [read_lines $build_dir/eco_base_cells.txt]
+set held {}
+foreach name $base_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+
+proc violations {} {
+  return [list \
+    [expr {[sta::worst_slack_cmd max] < 0.0}] \
+    [expr {[sta::worst_slack_cmd min] < 0.0}] \
+    [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
+# ------------------------------------------------------------------ rounds
+# A round extracts the routed database, stops if nothing is left to
+# repair, and otherwise repairs and routes again the nets that it touched.
+set summary {}
+for {set round 1} {$round <= $rounds_limit} {incr round} {
+  set base $build_dir/eco_3_round$round
+  extract_apart $database $base
+  read_corner_spefs $base {slow fast}
+  set line "[timing_line "round $round"]  slew, cap, fanout [lrange [violations] 2 end]"
+  puts $line
+  lappend summary $line
+  if {[violations] eq {0 0 0 0 0}} {
+    break
+  }
+  if {$round == $rounds_limit} {
+    lappend summary "round limit reached with violations left"
+    break
+  }
+
+  eco_repair $base
+  set touched [touched_nets $eco_places $eco_pins]
+  lassign [route_again $touched $report_dir/eco_repair_drc_$round.rpt] routed trunk
+  lappend summary [format "round %d: cells %d new, %d resized, %d moved; nets routed again %d (%d trunk); markers %d; route %.1f min" \
+    $round [dict get $cells_changed new] [dict get $cells_changed resized] [dict get $cells_changed moved] \
+    $routed $trunk $route_markers $route_minutes]
+  set database $build_dir/eco_3_round$round.odb
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  write_db $database
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
+
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+write_db $build_dir/5_2_eco.odb
+
+lappend summary [format "stage %.1f minutes" [expr {([clock seconds] - $stage_start) / 60.0}]]
+write_lines $report_dir/eco_repair.txt $summary
+puts [join $summary \n]
