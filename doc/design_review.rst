@@ -79,3 +79,39 @@ T8   The refill rule of section 2.5 read literally lets the   high     The next 
 T13  16 compares cannot name 32 segments at 33 columns        medium   Section 2.5 gave the planned 33 columns; the design has 17,  warp, workload (one-hit
                                                                        whose 16 compares name every segment                         assertion)
 ==== ======================================================== ======== ============================================================ ==============================
+
+3 Revision 2 underrun count
+===========================
+
+Revision 2 makes UNDERRUN_COUNT read 65,535 once 65,535 or more underruns
+have been counted, where revision 1 wrapped at 65,536, and sets the revision
+field of the ID register to 0x02. It is made as an ECO on the signed-off
+database of release 1.1. The pixel domain is unchanged,
+and one flag on ``hclk`` records that the sampled count has wrapped, as the
+specification derives in section 4.3. The changed sections of the
+specification and of the Interface document, and the ECO method, were
+reviewed against the requirements by reading only. The table gives each
+case, its severity, the fix and the test or run that covers it.
+
+==== ======================================================== ======== ============================================================ ==============================
+Case Failing case                                             Severity Fix                                                          Covered by
+==== ======================================================== ======== ============================================================ ==============================
+E1   A hold of the count in the pixel domain would sit in the high     The pixel domain stays as it is. The ECO script compares     equiv and gatesim of every
+     enable of the leaf clock gate over its 16 flops, so an            clock gate enables as well as register inputs, and found 16  bench run on the ECO netlist,
+     ECO that copies only data cones would change nothing              changed read data register inputs, one new register and no   run signoff-eco-1
+                                                                       changed gate enable. Every existing gate keeps its scan
+                                                                       enable and clock wiring
+E2   A kept placement fails on every removed gate and on any  medium   The 173 removed cells, the new register and its new hclk     frozen (placement,
+     resized cell that moves                                           leaf buffer are listed by name as exceptions in the          clock_tree) and the goal
+                                                                       [frozen] table, generated from the ECO patch stage's own     cells_moved = 0, run
+                                                                       lists and checked against them. Cells of release 1.1 keep    signoff-eco-1
+                                                                       their size and place in every repair round
+E3   Routing only the touched nets left a trunk wire open     medium   The touched nets are routed with the 30 trunk nets, as in    routing, lvs and the goal
+     with no router marker (run record, incremental ECO                the base ECO stage. The nets_rerouted bound comes from that  nets_rerouted, run
+     stage on the routed database, section 6)                          stage's figures, 322 nets whose wiring changed for 276       signoff-eco-1
+                                                                       routed again
+E4   A count held at 65,535 in the pixel domain would         high     The pixel count keeps wrapping, and the hclk flag saturates  underrun_wrap (clears
+     silence every later underrun                                      only the value read                                          UNDERRUN after the count
+                                                                                                                                    reads 65,535, then checks
+                                                                                                                                    that an underrun sets it)
+==== ======================================================== ======== ============================================================ ==============================

@@ -18,6 +18,9 @@ seen at the ports and registers, fully enough to verify the block from it.
 The engine is configured at elaboration by ``MESH_COLUMNS`` in ``rlw_pkg``
 (written C below). The delivered value is given in the specification.
 
+This document describes revision 2 of the engine, whose ID register reads
+0x02 in bits 7:0. Section 7.3 gives the differences from revision 1.
+
 2 Ports
 =======
 
@@ -232,9 +235,8 @@ rows in arrival order.
 
 An underrun is a ``pix_clk`` cycle in which ``pix_ready`` is high and
 ``pix_valid`` is low, after word 0 of a row has been transferred and before
-its word 511 has been. Underruns are counted in ``UNDERRUN_COUNT``, which
-wraps at 65,536, and each change of the count sets
-``IRQ_STATUS.UNDERRUN``.
+its word 511 has been. Underruns are counted in ``UNDERRUN_COUNT``, and
+every underrun sets ``IRQ_STATUS.UNDERRUN`` (section 7.2).
 
 The engine warps a full row of 2,048 edges with at most four transitions in
 each 64-pixel word in 512 ``core_clk`` cycles, and rows follow back to back.
@@ -292,12 +294,12 @@ ignore writes. Fields not listed read as 0.
 ====== ================= ====== ============= ==============================================
 Offset Register          Access Reset         Fields
 ====== ================= ====== ============= ==============================================
-0x000  ID                RO     see fields    31:16 0x5257, 15:8 C, 7:0 0x01
+0x000  ID                RO     see fields    31:16 0x5257, 15:8 C, 7:0 0x02
 0x004  CONTROL           WO     .             0 START: 1 starts a panel
 0x008  STATUS            RO     0             0 BUSY, 1 CORE_RESET (core domain in reset)
 0x00C  IRQ_STATUS        RW1C   0             0 PANEL_DONE, 1 UNDERRUN, 2 ORDER_ERROR
 0x010  IRQ_ENABLE        RW     0             2:0, one bit for each IRQ_STATUS bit
-0x014  UNDERRUN_COUNT    RO     0             15:0 underruns counted since pixel reset
+0x014  UNDERRUN_COUNT    RO     0             15:0 underruns since pixel reset, 65,535 at most
 0x020  PANEL_ROWS        RW     0             15:0 rows of a panel
 0x024  ROW_PITCH         RW     1             15:0 panel rows per mesh row, P_r
 0x028  ROW_RECIP         RW     0             15:0 65,536 / P_r
@@ -308,8 +310,30 @@ Offset Register          Access Reset         Fields
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set with its bit in
 ``IRQ_ENABLE``. An IRQ_STATUS bit that is set in the cycle in which it is
-written with 1 stays set. Reading UNDERRUN_COUNT gives a sampled value that
-can lag the pixel domain by a few cycles.
+written with 1 stays set.
+
+UNDERRUN_COUNT gives the number of underruns since the pixel reset as
+``hclk`` samples it, which can lag the pixel domain by a few cycles. Once
+65,535 or more underruns have been counted, the register reads 65,535 until
+the next pixel reset. Each change of the sampled count sets
+IRQ_STATUS.UNDERRUN, also after the register reads 65,535, so an underrun
+that follows a clear of the bit sets it again.
+
+7.3 Revisions
+-------------
+
+The two revisions of the engine differ only in the register fields below.
+Their ports, warp and other registers are the same.
+
+======== ======= =========== ===============================================
+Revision Release ID bits 7:0 UNDERRUN_COUNT
+======== ======= =========== ===============================================
+1        1.1     0x01        wraps from 65,535 to 0
+2        1.2     0x02        reads 65,535 once 65,535 or more are counted
+======== ======= =========== ===============================================
+
+In both revisions every change of the count sets IRQ_STATUS.UNDERRUN,
+``pix_rst_n`` clears the count, and ``hresetn`` keeps it.
 
 8 Order at shared resources
 ===========================
@@ -353,13 +377,15 @@ core_rst_n    The row queues, tables, warp pipeline and panel are cleared and BU
               delivered is word 0 of a row. Registers and the mesh contents are kept. START and
               mesh accesses get ERROR while the core is in reset, as seen by the AHB slave.
 pix_rst_n     The pixel output buffer and the underrun count are cleared and ``pix_valid``
-              is low. The pixel FIFO is emptied on both sides. The engine then drops the words
-              of the row it is writing, and writes again from word 0 of its next row, so row
-              starts stay aligned. No UNDERRUN is set by the count's reset.
-hresetn       The registers, the AHB slave and ``irq`` are cleared. UNDERRUN_COUNT and
-              STATUS.BUSY are kept, because their synchronizers are cleared only by the
-              pixel and core resets. A running panel goes on with its captured settings. A mesh write in progress may or may not be made. No
-              reset makes a phantom request or acknowledge.
+              is low. UNDERRUN_COUNT reads 0 again, also after it has read 65,535. The pixel
+              FIFO is emptied on both sides. The engine then drops the words of the row it
+              is writing, and writes again from word 0 of its next row, so row starts stay
+              aligned. No UNDERRUN is set by the count's reset.
+hresetn       The registers, the AHB slave and ``irq`` are cleared. UNDERRUN_COUNT, a reading
+              of 65,535 included, and STATUS.BUSY are kept, because their synchronizers are
+              cleared only by the pixel and core resets. A running panel goes on with its
+              captured settings. A mesh write in progress may or may not be made. No reset
+              makes a phantom request or acknowledge.
 ============= ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -220,7 +220,7 @@ core_pix_rst_n    pix_rst_n in core_clk     FIFO write side, drop of the current
 pix_core_rst_n    core_rst_n in pix_clk     FIFO read side and word count
 h_core_rst_n      core_rst_n in hclk        hclk end of the handshakes, ERROR responses
 core_h_rst_n      hresetn in core_clk       core end of the handshakes
-h_pix_rst_n       pix_rst_n in hclk         underrun count sampling
+h_pix_rst_n       pix_rst_n in hclk         underrun count sampling and its wrap flag
 ================= ========================= ==============================================
 
 In ``test_mode`` every synchronized reset is bypassed by its reset port.
@@ -245,6 +245,46 @@ core_clk      hclk      mesh read data                           qualified by th
 each domain   others    carried reset                            reset synchronizer
 reset ports   domain    reset                                    reset synchronizer
 ============= ========= ======================================== ===================
+
+The underrun count is a 16-bit Gray count in the pixel domain. It steps by
+one in each ``pix_clk`` cycle with an underrun and wraps at 65,536, so every
+underrun changes the value that ``hclk`` samples. On ``hclk`` the two-flop
+synchronizer's output and the sample taken one cycle before it
+(``underrun_seen``) are decoded to binary, and a difference between them
+sets ``IRQ_STATUS.UNDERRUN``. Revision 2 adds the flop ``underrun_wrapped``,
+which is set when the new sample is below the one before it. While the flag
+is set, and in the cycle in which the lower sample is seen, UNDERRUN_COUNT
+reads 65,535 (Interface document, section 7.2). The flag is cleared only
+by ``h_pix_rst_n``, as the synchronizer is. The pixel domain is the same as
+in revision 1.
+
+A lower sample means a wrap only if the count can move fewer than 65,536
+steps between two samples and never appears to move back. Each step changes
+one bit, and the bits reach the synchronizer within the 8.6 ns maximum
+delay, which is less than one ``pix_clk`` period. At most one bit is
+therefore changing at an ``hclk`` edge, and each sample is a count that the
+pixel domain held at some time in the 8.6 ns before that edge. Two
+successive samples then differ by the steps made in a window of one
+``hclk`` period plus 8.6 ns, as derived in the table below.
+
+============================================================ ==========
+Term                                                         Value
+============================================================ ==========
+``hclk`` period, T_h                                         20.0 ns
+maximum delay of the crossing, D                             8.6 ns
+window between the counts of two samples, T_h + D            28.6 ns
+``pix_clk`` period, T_p                                      10.0 ns
+steps in the window at most, ceil((T_h + D) / T_p)           3
+============================================================ ==========
+
+Because D is less than T_p, the bound is at most ceil(T_h / T_p) + 1 =
+ceil(20 / 10) + 1 = 3 steps. Because T_h is longer than D, a sample never
+shows an earlier count than the sample before it. A move of at most 3 steps
+gives a lower sample only when the count has wrapped from 65,535 to 0
+between the two samples, and every such wrap gives one, since 3 is far
+below 65,536. The argument holds while T_h + D is at most 65,535 T_p,
+that is for an ``hclk`` period of up to about 65,534 ``pix_clk`` periods,
+and the clocks at their specified periods meet it by a wide margin.
 
 4.4 Insertion budget
 --------------------
