@@ -227,8 +227,11 @@ foreach flop [dict get $patch flops] {
   $next_scan disconnect
   [find_iterm $inst SCD] connect $scan_net
   [find_iterm $inst SCE] connect [[find_iterm [find_inst [lindex $after 3]] SCE] getNet]
-  $next_scan connect [signal_net eco2_scan_[lindex $after 0]_[lindex $after 2]]
-  [find_iterm $inst Q] connect [$next_scan getNet]
+  set output [find_iterm $inst Q]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [signal_net eco2_scan_[lindex $after 0]_[lindex $after 2]]
+  }
+  $next_scan connect [$output getNet]
   puts "[$inst getName]: chain [lindex $before 0] between [lindex $before 3] and [lindex $after 3]"
 
   set updated {}
@@ -249,6 +252,29 @@ foreach flop [dict get $patch flops] {
   set order $updated
 }
 write_lines $report_dir/scan_order.txt [lmap entry $order {join $entry " "}]
+
+# ------------------------------------------------------------------ connectivity
+# Every signal net whose pins changed keeps exactly one driver and at
+# least one load.
+set broken {}
+dict for {name names} [net_pins] {
+  if {[dict exists $pins $name] && [dict get $pins $name] eq $names} {
+    continue
+  }
+  set net [$block findNet $name]
+  set drivers [expr {[net_driver $net] ne "NULL" ? 1 : 0}]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1 || [llength [net_loads $net]] + [llength [$net getBTerms]] - ($drivers && [net_driver $net] eq "NULL") == 0} {
+    lappend broken [$net getName]
+  }
+}
+if {[llength $broken] > 0} {
+  eco_fail "[llength $broken] nets without one driver and a load, first [lindex $broken 0]"
+}
 
 # ------------------------------------------------------------------ legalize
 legalize_changed $places
