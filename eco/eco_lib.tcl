@@ -98,14 +98,44 @@ proc net_driver_of_inst {inst} {
   eco_fail "[$inst getName] has no output"
 }
 
+proc dead_output {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# Cells that drive nothing before the patch, such as the port buffer of an
+# unread input, are kept.
+proc dead_cells {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[dead_output $inst]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
 # Cells whose outputs no longer reach a load are removed, repeatedly, and so
 # are the antenna diodes and wires of nets that lose their driver.
-proc sweep_dead_cells {} {
+proc sweep_dead_cells {kept} {
+  set kept [lsort $kept]
   set removed {}
   set again 1
   while {$again} {
     set again 0
     foreach inst [$::block getInsts] {
+      if {[lsearch -sorted -exact $kept [$inst getName]] >= 0} {
+        continue
+      }
       set outputs {}
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -66,6 +66,8 @@ foreach flop [dict get $patch flops] {
   }
 }
 
+set dead_before [dead_cells]
+
 # ------------------------------------------------------------------ changed inputs
 # Register, gate and port inputs move to the copied cones. A leaf clock gate
 # is found from the registers that it clocks, so that each of its clones
@@ -103,7 +105,7 @@ foreach root [dict get $patch roots] {
     incr rewired
   }
 }
-set removed [sweep_dead_cells]
+set removed [sweep_dead_cells $dead_before]
 
 # ------------------------------------------------------------------ places
 # Each new cell starts at the mean of the pins that it connects, over
