@@ -21,24 +21,33 @@ set stage_start [clock seconds]
 set rounds_limit 3
 
 # The cells of the release 1.1 database keep their sizes, so that the kept
-# placement holds: only new cells and buffers change in a round.
+# placement holds: only new cells and buffers change in a round. Fill cells
+# are left free, since each round removes and inserts them again.
 set base_cells [read_lines $build_dir/eco_base_cells.txt]
 set held {}
 foreach name $base_cells {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+  if {$inst ne "NULL" && ![$inst isDoNotTouch] && [[$inst getMaster] getName] ni $fill_cells} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
+}
+
+# The fanout count of this OpenSTA crashed on the patched database
+# (CheckFanouts::check), so each limit is counted from its report.
+proc limit_violations {check} {
+  set file $::report_dir/eco_repair_check.txt
+  report_check_types $check -violators > $file
+  return [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $file]]]
 }
 
 proc violations {} {
   return [list \
     [expr {[sta::worst_slack_cmd max] < 0.0}] \
     [expr {[sta::worst_slack_cmd min] < 0.0}] \
-    [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+    [limit_violations -max_slew] \
+    [limit_violations -max_capacitance] \
+    [limit_violations -max_fanout]]
 }
 
 # ------------------------------------------------------------------ rounds
@@ -49,10 +58,11 @@ for {set round 1} {$round <= $rounds_limit} {incr round} {
   set base $build_dir/eco_3_round$round
   extract_apart $database $base
   read_corner_spefs $base {slow fast}
-  set line "[timing_line "round $round"]  slew, cap, fanout [lrange [violations] 2 end]"
+  set found [violations]
+  set line "[timing_line "round $round"]  slew, cap, fanout [lrange $found 2 end]"
   puts $line
   lappend summary $line
-  if {[violations] eq {0 0 0 0 0}} {
+  if {$found eq {0 0 0 0 0}} {
     break
   }
   if {$round == $rounds_limit} {

@@ -76,4 +76,5 @@ eco-keep-r2           dacfdd3+  ECO          -          -          -         .  
 signoff-6             981ccaf   ECO          +0.630     0.000      +0.041    0          0     .            signoff_6
 signoff-6             981ccaf   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_6
 signoff-7             8709dbe   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_6 (section 7)
+signoff-8             ed97717   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_8
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
