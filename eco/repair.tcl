@@ -20,19 +20,6 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 set rounds_limit 3
 
-# The cells of the release 1.1 database keep their sizes, so that the kept
-# placement holds: only new cells and buffers change in a round. Fill cells
-# are left free, since each round removes and inserts them again.
-set base_cells [read_lines $build_dir/eco_base_cells.txt]
-set held {}
-foreach name $base_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![$inst isDoNotTouch] && [[$inst getMaster] getName] ni $fill_cells} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-
 # The fanout count of this OpenSTA crashed on the patched database
 # (CheckFanouts::check), so each limit is counted from its report.
 proc limit_violations {check} {
@@ -77,18 +64,9 @@ for {set round 1} {$round <= $rounds_limit} {incr round} {
     $round [dict get $cells_changed new] [dict get $cells_changed resized] [dict get $cells_changed moved] \
     $routed $trunk $route_markers $route_minutes]
   set database $build_dir/eco_3_round$round.odb
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
   write_db $database
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
 }
 
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 write_db $build_dir/5_2_eco.odb
 
 lappend summary [format "stage %.1f minutes" [expr {([clock seconds] - $stage_start) / 60.0}]]
