@@ -100,7 +100,8 @@ check-eco-frozen-table-bad: $(ECO_BUILD)/eco_1_patch.odb
 
 # ------------------------------------------------------------------ checks and sign-off
 # The base's own checks run on the revision 2 database through a make of
-# the ECO folder, in which its final files are taken as built.
+# the ECO folder, in which its final files are taken as built. The
+# floorplan report is the base's, since the ECO keeps the floorplan.
 ECO_MAKE := $(MAKE) --no-print-directory RLW_BUILD=$(ECO_BUILD) \
   -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds -o $(ECO_BUILD)/6_final_slow.spef -o $(ECO_BUILD)/3_place.odb
 ECO_OWN_CHECKS := check-scan-final check-clocks check-clocks-bad check-trunk check-trunk-bad check-four-state-final
@@ -108,6 +109,7 @@ ECO_OWN_CHECKS := check-scan-final check-clocks check-clocks-bad check-trunk che
 signoff-eco: eco
 	status=0; \
 	$(MAKE) --no-print-directory check-eco-frozen-table check-eco-frozen-table-bad || status=1; \
+	cp $(RLW_BUILD)/reports/floorplan.txt $(ECO_BUILD)/reports/floorplan.txt; \
 	RLW_CHECK_DB=$(ECO_BUILD)/6_final.odb $(ECO_MAKE) check-floorplan || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
 	$(ECO_SIGNOFF) --record || status=1; \
