@@ -193,3 +193,31 @@ SRAM's address inputs from the FIFO's write pointer. Those paths lie inside the
 block, but a chip that adds on-chip variation beyond the block's 5% derate
 should time them flat. Density and the insides of the SRAMs are left to
 the chip's checks (sections 6 and 7).
+
+10 Revision 2
+=============
+
+Revision 2 (release 1.2) is made as an ECO on the release 1.1 database, and
+the chip sees the same block at its pins: the ports, their shapes and
+order, the outline, the supply grid and the clock trunk are kept, and the
+[frozen] check of the revision 2 sign-off compares them with release 1.1.
+Two registers behave differently, as listed below.
+
+=================== ==================================== ====================================
+Register            Revision 1 (release 1.1)             Revision 2 (release 1.2)
+=================== ==================================== ====================================
+ID bits 7:0         0x01                                 0x02
+UNDERRUN_COUNT      wraps at 65,536                      reads 65,535 once the count wraps,
+                                                         until the next pixel reset
+=================== ==================================== ====================================
+
+Every underrun still sets ``IRQ_STATUS.UNDERRUN``, so software that clears
+it after the count reads 65,535 still sees later underruns. The change adds
+one hclk register to scan chain 7, which is 241 flops long in revision 2,
+and the hand-off views are written again from the revision 2 database by
+``make eco-views`` into ``build/rlw_engine_eco/views``, with
+``make eco-check-views`` comparing them with flat timing. A chip that
+read the timing views of release 1.1 should take those of release 1.2,
+since the read data registers' input cones and the hclk paths through them
+were routed again.
+

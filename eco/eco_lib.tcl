@@ -78,12 +78,16 @@ proc patch_net {ref} {
       if {$bterm eq "NULL"} {
         eco_fail "port [dict get $ref name] is not in the database"
       }
+      # The port's buffer may be the port buffer or a repair buffer that
+      # took its place (core_rst_n drives a buf_8), so any single buffer
+      # load counts: a cone on the port net itself breaks the port buffer
+      # rule.
       set net [$bterm getNet]
       set loads [net_loads $net]
-      if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $::port_buffer_master} {
-        set net [[net_driver_of_inst [[lindex $loads 0] getInst]] getNet]
+      if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        eco_fail "port [dict get $ref name] has no single buffer to join behind"
       }
-      return $net
+      return [[net_driver_of_inst [[lindex $loads 0] getInst]] getNet]
     }
   }
   eco_fail "unknown reference $ref"

@@ -19,7 +19,6 @@ route_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set diode_master       [$db findMaster $antenna_diode]
-set port_buffer_master [$db findMaster $port_buffer]
 
 set handle [open $build_dir/eco_patch.json]
 set patch [json::json2dict [read $handle]]
