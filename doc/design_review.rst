@@ -98,17 +98,17 @@ Case Failing case                                             Severity Fix      
 ==== ======================================================== ======== ============================================================ ==============================
 E1   A hold of the count in the pixel domain would sit in the high     The pixel domain stays as it is. The ECO script compares     equiv and gatesim of every
      enable of the leaf clock gate over its 16 flops, so an            clock gate enables as well as register inputs, and found 16  bench run on the ECO netlist,
-     ECO that copies only data cones would change nothing              changed read data register inputs, one new register and no   run signoff-eco-1
+     ECO that copies only data cones would change nothing              changed read data register inputs, one new register and no   run signoff-9
                                                                        changed gate enable. Every existing gate keeps its scan
                                                                        enable and clock wiring
 E2   A kept placement fails on every removed gate and on any  medium   The 173 removed cells, the new register and its new hclk     frozen (placement,
      resized cell that moves                                           leaf buffer are listed by name as exceptions in the          clock_tree) and the goal
                                                                        [frozen] table, generated from the ECO patch stage's own     cells_moved = 0, run
-                                                                       lists and checked against them. Cells of release 1.1 keep    signoff-eco-1
+                                                                       lists and checked against them. Cells of release 1.1 keep    signoff-9
                                                                        their size and place in every repair round
 E3   Routing only the touched nets left a trunk wire open     medium   The touched nets are routed with the 30 trunk nets, as in    routing, lvs and the goal
      with no router marker (run record, incremental ECO                the base ECO stage. The nets_rerouted bound comes from that  nets_rerouted, run
-     stage on the routed database, section 6)                          stage's figures, 322 nets whose wiring changed for 276       signoff-eco-1
+     stage on the routed database, section 6)                          stage's figures, 322 nets whose wiring changed for 276       signoff-9
                                                                        routed again
 E4   A count held at 65,535 in the pixel domain would         high     The pixel count keeps wrapping, and the hclk flag saturates  underrun_wrap (clears
      silence every later underrun                                      only the value read                                          UNDERRUN after the count

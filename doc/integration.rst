@@ -140,7 +140,7 @@ Their models and the figures that rest on them are listed below.
 Model               Used for                            Standing of the figures
 =================== =================================== ============================================
 Liberty timing      setup and hold at every corner      the kit's slow, typical and fast views
-Liberty power       power (23.61 mW)         estimate, typical corner only
+Liberty power       power (23.61 mW)                    estimate, typical corner only
 Liberty power       static IR drop (section 6)          estimate, rests on the power above
 LEF                 placement, routing, abstract view   abstract of the macro
 GDS                 layout view                         not checked inside by DRC or LVS

@@ -32,7 +32,7 @@ finish            the base's ``flow/finish.tcl``                       ``6_final
 
 The figures below are from the development run on run signoff-7's release
 1.1 database (the same database as run signoff-8's), at eight threads beside
-other runs, unless a line names run signoff-eco-1.
+other runs, unless a line names run signoff-9.
 
 2 Cones found
 =============

@@ -77,4 +77,5 @@ signoff-6             981ccaf   ECO          +0.630     0.000      +0.041    0  
 signoff-6             981ccaf   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_6
 signoff-7             8709dbe   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_6 (section 7)
 signoff-8             ed97717   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_8
+eco-dev               cb51591   ECO rev. 2   +0.630     0.000      +0.052    0          0     .            eco_rev2
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -17,25 +17,40 @@ The picture is the routed design of run signoff-6, drawn by
 
 ## Status
 
-**Signed off in run signoff-6, repeated at commit 8709dbe as run
-signoff-7.** Run signoff-6 is `make signoff` at eight threads
-(`THREADS=8 RLW_THREADS=8`) in a clean checkout of commit 91da9e7 with the
-ECO stage of commit 981ccaf, started on a copy of run signoff-5's build
-folder: every stage up to the detailed route was up to date by its content
-stamp, and the run made the ECO stage, the finish stage, the own checks and
-the sign-off. Its sign-off with `--record` ended **SIGNOFF PASS** (29 groups
-passed, the locked limits compared; frozen, rebuilt, levels, faults and
-record not applicable), every own check passed, and the release run on its
-database (`--release`) ended **SIGNOFF PASS**, 30 groups passed. Run
-signoff-7 made the ECO stage onward again at commit 8709dbe, whose only
-flow change moves the ECO procedures into a shared file: the final DEF,
-netlists, SPEFs and GDS came out equal to run signoff-6's apart from dates,
-and its sign-off with `--record` ended SIGNOFF PASS, 29 groups, with every
-own check passing and the same recorded figures. Run signoff-5, `make signoff` from an empty build
-folder at commit dacfdd3 (the flow before the incremental ECO stage), also
-passed, 29 groups, with figures equal to run signoff-4's to the last digit.
-Figures below are from run signoff-6 (runs/signoff_6.rst) unless a row
-names another run; `runs/signoff.csv` is from it.
+Two revisions stand in this repository. Revision 1 is the frozen design
+(`rtl/`, `tb/`, the flow), released as 1.1. Revision 2 is a functional ECO
+on revision 1's signed-off database: its RTL and bench changes are patches
+in `eco/` that make applies to a copy, `make eco` patches the routed
+database, and `signoff/rlw_engine_eco.toml` signs it off with the same
+limits, a `[frozen]` table and its own goals.
+
+| revision | release | change | state |
+|---|---|---|---|
+| 1 | 1.1 (tag v1.1) | first release | signed off (runs signoff-6, signoff-8) |
+| 2 | 1.2 | UNDERRUN_COUNT reads 65,535 once the count wraps; ID 7:0 = 0x02 | **not signed off yet**: see below |
+
+**Revision 1 is signed off.** Run signoff-8 (runs/signoff_8.rst) is `make
+signoff` at eight threads from an empty build folder at commit ed97717
+(release 1.1), the locked limits compared: **SIGNOFF PASS**, 29 groups,
+every own check passing, 150 minutes, with the figures of run signoff-6 to
+the last digit and `runs/signoff.csv` unchanged. This closes the earlier
+open item that no run had made the present flow from an empty folder.
+
+**Revision 2 is not signed off yet.** Its first sign-off (run eco-dev, on
+run signoff-7's database, ECO stages of commit cb51591) passed frozen
+(cells moved 0), equivalence, crossings, structure, placement, grid,
+slack, corners and antenna, and failed electrical on one item: the cone
+copied for the new reset logic read `core_rst_n` on the port net, ahead of
+the port's buffer. Commit 02afa39 joins cones behind a port's buffer, and
+run signoff-9 (`make signoff` and `make signoff-eco` in one build folder
+started empty, base stages at commit 87f4e49, ECO stages at commit
+02afa39; the commits between change only `eco/`, documents and run
+records) was running when this README was written. Its base sign-off
+passed every check that had finished. The state of revision 2 is in the
+Revision 2 section below.
+
+Release 1.1 figures below are from run signoff-6 (runs/signoff_6.rst),
+which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -94,25 +109,64 @@ names another run; `runs/signoff.csv` is from it.
 - The ECO stage runs one round. A second round, tried on a trial database,
   stopped in design repair with RSZ-0074, so the stage cannot yet repeat
   while it converges; one round met every limit in run signoff-6.
-- Runs signoff-6 and signoff-7 start from run signoff-5's routed database;
-  no run has made the present flow from an empty build folder, though its
-  stages before the ECO are unchanged by content from run signoff-5's.
 - DRC density is not checked by the command; the block carries no fill and
   leaves density to the chip.
 - Weaknesses: the mutant proofs assume functional mode and model the SRAMs
   and the clock gate; the view check uses the same timer on both sides;
   the resolved SDCs name internal register clock pins in `-reference_pin`;
   `scripts/trunk_report.tcl` repeats procedures of `scripts/clock_report.tcl`;
-  `duplicates` finds one repeated shape in `scripts/fit_layer_rc.py`.
+  `duplicates` finds one repeated shape in `scripts/fit_layer_rc.py`, and
+  two same-shape traversals in `eco/cones.py` (structure numbers and random
+  vectors).
+
+## Revision 2
+
+Revision 2 is made by `make eco` on `build/rlw_engine/6_final.odb`
+(runs/eco_rev2.rst): the patched copy is synthesized with the base's
+script; `eco/cones.py` finds every register, gate and port input whose
+logic differs from the base netlist, by structure and then by proof (16
+read data registers and the new flag; no clock gate enable); the patch
+stage copies those cones in with new names, adds the flag as a scan flop in
+the hclk chain on a new leaf beside the nearest full hclk leaf, removes the
+cells that then drive nothing, and legalizes with every unchanged cell
+locked; the touched nets and the 30 trunk nets are routed again; repair
+rounds on sign-off's parasitics run until nothing is left; the base's
+finish stage writes the outputs. `make signoff-eco` runs it, checks the
+committed `[frozen]` table against the patch stage's lists, runs the own
+checks on the revision 2 database and the sign-off with `--record`.
+
+The table gives revision 2's targets on the ECO database. Figures marked
+eco-dev are from the development run on run signoff-7's database, ECO
+stages of commit cb51591 (before the port buffer fix).
+
+| target | limit or goal | measured | run | state |
+|---|---|---|---|---|
+| changed inputs found | every register input and gate enable | 16 register inputs, 2 new (the flag), 0 gate enables; 1,327 more equal by proof | eco-dev | . |
+| cells_moved | 0 | 0 | eco-dev (frozen check) | met |
+| cells_added | at most 450 | 306 by the patch (304 cone cells, flag, clock leaf) and 34 by the repair | eco-dev | met |
+| cells_removed | at most 200 | 173 | eco-dev | met |
+| nets_rerouted | at most 1,500 (from the base ECO stage: 322 nets changed for 276 routed again) | to be read from run signoff-9 | signoff-9 | open |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 items pass | eco-dev | met |
+| bench on the patched copy | 12 runs pass, the new run fails on the base RTL | 17 of 17 items; base RTL fails every run | helper run on the patched copy | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 100%; 28 of 30, 19 of 20 | patched copy | met |
+| setup, hold (repair rounds' extraction) | at least 0 | +0.630 ns, +0.052 ns | eco-dev | met |
+| electrical | sign-off group | 18 of 19: `core_rst_n` met logic with no buffer | eco-dev | fixed in 02afa39, open until run signoff-9 |
+| equivalence, crossings, structure, placement, grid, antenna | sign-off groups | pass | eco-dev | met |
+| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass (scan 8 chains, hclk 241 flops); the floorplan check first stopped on a missing report and passed once given the base's (commit cb51591) | eco-dev | met |
+| all other targets of release 1.1 | as above | to be measured in run signoff-9 | signoff-9 | open |
 
 ## Release
 
-Release 1.1 (tag v1.1) goes out from the final database of run signoff-6 at
-the commit that carries this README; run signoff-7 made the same database
-at commit 8709dbe. `signoff run signoff/rlw_engine.toml --release` on run
-signoff-6's database ended SIGNOFF PASS, 30 groups passed
-(runs/signoff_6.rst). Release 1.0 (tag v1.0, run signoff-2) was not signed
-off: electrical was open.
+Release 1.1 (tag v1.1) goes out from the final database of run signoff-6;
+run signoff-8 made the same database from an empty build folder at its
+commit. `signoff run signoff/rlw_engine.toml --release` on run signoff-6's
+database ended SIGNOFF PASS, 30 groups passed (runs/signoff_6.rst).
+Release 1.0 (tag v1.0, run signoff-2) was not signed off: electrical was
+open.
+
+Release 1.2 (revision 2) is not tagged: it waits for run signoff-9's
+revision 2 sign-off and `signoff run signoff/rlw_engine_eco.toml
+--release` on its database.
 
 ## Documents
 
@@ -127,6 +181,9 @@ off: electrical was open.
 | runs/signoff_5.rst | the run from an empty build folder before the incremental ECO stage |
 | runs/signoff_2.rst | the release 1.0 run (not signed off) |
 | runs/eco_stage.rst | the incremental ECO trials |
+| runs/eco_rev2.rst | revision 2 as a functional ECO: cones, patch, routing, repair rounds, failures |
+| runs/signoff_8.rst | release 1.1 from an empty build folder |
+| eco/ | revision 2: RTL and bench patches, cone comparison, ECO stage scripts, make rules |
 | runs/signoff.csv | figures of each recorded sign-off run (written by `signoff run --record`) |
 
 ## Tools
@@ -142,7 +199,9 @@ kit in `$PDK_ROOT/ihp-sg13g2`.
 
 `.ci/run` installs what it needs and runs `make ci`, which is:
 
-1. `signoff run signoff/rlw_engine.toml --only lock,design,bench,coverage,mutants`
+1. `signoff run signoff/rlw_engine.toml --only lock,design,bench` (`make bench`)
+   and `signoff run signoff/rlw_engine_eco.toml --only lock,design,bench,coverage,mutants`
+   on the patched copy of revision 2 (`make eco-test`)
 2. the flow through placement (`make place`: synthesis, floorplan, grid,
    scan, placement), which stops on an illegal or overlapping macro, a port
    without a side or an unconnected supply pin
@@ -165,3 +224,11 @@ content of its inputs changes. After it, `make views`, `make check-views`
 and `make check-views-bad` write and check the hand-off views,
 `make clock-corners` reports the clocks at the typical and fast corners,
 and `make prove-mutants` and `make prove-mutants-bad` run the mutant proofs.
+
+`make signoff-eco` builds the base if needed, runs `make eco` (patched copy,
+synthesis, cones, patch, route, repair rounds, finish into
+`build/rlw_engine_eco`), checks the `[frozen]` table against the patch
+stage's lists (and fails on a table with one name left out), runs the own
+checks on the revision 2 database and `signoff run
+signoff/rlw_engine_eco.toml --record`. `make eco-views` and
+`make eco-check-views` write and check its hand-off views.
