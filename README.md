@@ -27,7 +27,7 @@ limits, a `[frozen]` table and its own goals.
 | revision | release | change | state |
 |---|---|---|---|
 | 1 | 1.1 (tag v1.1) | first release | signed off (runs signoff-6, signoff-8) |
-| 2 | 1.2 | UNDERRUN_COUNT reads 65,535 once the count wraps; ID 7:0 = 0x02 | **not signed off yet**: see below |
+| 2 | 1.2 (not tagged) | UNDERRUN_COUNT reads 65,535 once the count wraps; ID 7:0 = 0x02 | **not signed off yet**: run signoff-9's sign-off was running |
 
 **Revision 1 is signed off.** Run signoff-8 (runs/signoff_8.rst) is `make
 signoff` at eight threads from an empty build folder at commit ed97717
@@ -37,17 +37,23 @@ the last digit and `runs/signoff.csv` unchanged. This closes the earlier
 open item that no run had made the present flow from an empty folder.
 
 **Revision 2 is not signed off yet.** Its first sign-off (run eco-dev, on
-run signoff-7's database, ECO stages of commit cb51591) passed frozen
-(cells moved 0), equivalence, crossings, structure, placement, grid,
-slack, corners and antenna, and failed electrical on one item: the cone
-copied for the new reset logic read `core_rst_n` on the port net, ahead of
-the port's buffer. Commit 02afa39 joins cones behind a port's buffer, and
-run signoff-9 (`make signoff` and `make signoff-eco` in one build folder
-started empty, base stages at commit 87f4e49, ECO stages at commit
-02afa39; the commits between change only `eco/`, documents and run
-records) was running when this README was written. Its base sign-off
-passed every check that had finished. The state of revision 2 is in the
-Revision 2 section below.
+run signoff-7's database, ECO stages of commit cb51591) ended SIGNOFF FAIL
+with 29 groups passed and one item failed: electrical `port_buffers`, since
+the cone copied for the new reset logic read `core_rst_n` on the port net,
+ahead of the port's buffer. Commit 02afa39 joins cones behind a port's
+buffer. Run signoff-9 then made both revisions in one build folder started
+empty: `make finish` and `make signoff` with their stages at commit 87f4e49,
+and `make signoff-eco` with the ECO stages at commit 02afa39 (the commits
+between change only `eco/`, documents and run records, none of them an
+input of a base stage). Its base sign-off ended **SIGNOFF PASS**, 29
+groups, every own check passing, in 162 minutes from an empty folder, with
+run signoff-6's figures. Its revision 2 ECO met every repair limit in two
+rounds (37 cells added, 0 resized, 0 moved; setup +0.630 ns, hold
++0.051 ns), its own checks and `[frozen]` table check passed, and its
+sign-off had passed electrical (19 of 19), slack, corners, frozen, clocks,
+constrained, exceptions and sdc when this README was written; the rest of
+that sign-off was still running. The revision 2 views were written and
+checked (`VIEWS PASS`, worst 0.002 ns).
 
 Release 1.1 figures below are from run signoff-6 (runs/signoff_6.rst),
 which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
@@ -109,6 +115,10 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
 - The ECO stage runs one round. A second round, tried on a trial database,
   stopped in design repair with RSZ-0074, so the stage cannot yet repeat
   while it converges; one round met every limit in run signoff-6.
+- Revision 2 is not signed off until run signoff-9's revision 2 sign-off
+  ends; release 1.2 is not tagged and its `--release` run is not made.
+- CI took 52 minutes at this landing, beside three layout runs on the same
+  machine (32 minutes before revision 2), against an aim of about 20.
 - DRC density is not checked by the command; the block carries no fill and
   leaves density to the chip.
 - Weaknesses: the mutant proofs assume functional mode and model the SRAMs
@@ -143,14 +153,18 @@ stages of commit cb51591 (before the port buffer fix).
 |---|---|---|---|---|
 | changed inputs found | every register input and gate enable | 16 register inputs, 2 new (the flag), 0 gate enables; 1,327 more equal by proof | eco-dev | . |
 | cells_moved | 0 | 0 | eco-dev (frozen check) | met |
-| cells_added | at most 450 | 306 by the patch (304 cone cells, flag, clock leaf) and 34 by the repair | eco-dev | met |
+| cells_added | at most 450 | 340: 306 by the patch (304 cone cells, flag, clock leaf) and 34 by the repair | eco-dev | met |
 | cells_removed | at most 200 | 173 | eco-dev | met |
-| nets_rerouted | at most 1,500 (from the base ECO stage: 322 nets changed for 276 routed again) | to be read from run signoff-9 | signoff-9 | open |
+| nets_rerouted | at most 1,500 (from the base ECO stage: 322 nets changed for 276 routed again) | 840 | eco-dev | met |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 items pass | eco-dev | met |
 | bench on the patched copy | 12 runs pass, the new run fails on the base RTL | 17 of 17 items; base RTL fails every run | helper run on the patched copy | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 100%; 28 of 30, 19 of 20 | patched copy | met |
-| setup, hold (repair rounds' extraction) | at least 0 | +0.630 ns, +0.052 ns | eco-dev | met |
-| electrical | sign-off group | 18 of 19: `core_rst_n` met logic with no buffer | eco-dev | fixed in 02afa39, open until run signoff-9 |
+| setup, hold (repair rounds' extraction) | at least 0 | +0.630 ns, +0.051 ns | signoff-9 | met |
+| setup, hold (sign-off) | at least 0 | +0.630 ns, +0.052 ns | eco-dev | met |
+| bench and gate simulation of every run on the ECO netlist (case E1) | pass | 17 of 17, 24 of 24 | eco-dev | met |
+| LVS, DRC, IR drop, power | as release 1.1 | LVS 12 of 12; DRC, IR (0.170%) and power (23.62 mW) pass | eco-dev | met |
+| hand-off views of revision 2 | within 2% of the period | 6 Liberty views within 0.002 ns, `VIEWS PASS` | signoff-9 | met |
+| electrical | sign-off group | 18 of 19 in eco-dev (`core_rst_n` met logic with no buffer); 19 of 19 in signoff-9 | signoff-9 | met |
 | equivalence, crossings, structure, placement, grid, antenna | sign-off groups | pass | eco-dev | met |
 | own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass (scan 8 chains, hclk 241 flops); the floorplan check first stopped on a missing report and passed once given the base's (commit cb51591) | eco-dev | met |
 | all other targets of release 1.1 | as above | to be measured in run signoff-9 | signoff-9 | open |
