@@ -30,9 +30,9 @@ repair            rounds on sign-off's parasitics until none is left   ``5_2_eco
 finish            the base's ``flow/finish.tcl``                       ``6_final.*``
 ================= ==================================================== =============================
 
-The figures below are from the development run on run signoff-7's release
-1.1 database (the same database as run signoff-8's), at eight threads beside
-other runs, unless a line names run signoff-9.
+Sections 2 to 5 give the figures of the development run (eco-dev) on run
+signoff-7's release 1.1 database, which is run signoff-8's too. Section 8
+gives run signoff-9, which made both revisions from an empty build folder.
 
 2 Cones found
 =============
@@ -175,3 +175,67 @@ and branches, and mutants 28 of 30 and 19 of 20. The one mutant drawn in the
 new logic (``underrun_last[13]`` inverted) was caught; two hand-made mutants
 of the new logic (the wrap left out of the read select, the flag without
 reset) were also caught by the new run.
+
+8 Run signoff-9
+===============
+
+Run signoff-9 made both revisions in one build folder started empty, at
+eight threads: ``make finish`` and ``make signoff`` with the base stages at
+commit 87f4e49 (162 minutes, SIGNOFF PASS, 29 groups), then ``make
+signoff-eco`` with the ECO stages at commit 02afa39. The commits between
+change only ``eco/``, documents and run records, so the base stages are
+those of commit 02afa39 as well. The ECO stages came out as in the
+development run but for three repair buffers:
+
+.. code-block:: text
+
+   cone cells added 304; registers added 1; cells removed 173; nets touched 502
+   nets routed again 532 (30 trunk); router markers 0; detailed route 22.5 minutes
+   round 1  setup 0.630  tns 0.000  hold 0.041  slew, cap, fanout 0 0 13
+   round 1: cells 37 new, 0 resized, 0 moved; nets routed again 89 (30 trunk); markers 0; route 16.8 min
+   round 2  setup 0.630  tns 0.000  hold 0.051  slew, cap, fanout 0 0 0
+   FROZEN TABLE PASS: signoff/rlw_engine_eco.frozen.toml matches the patch stage's lists
+   FLOORPLAN CHECK PASS: 0 failed
+   SCAN SHIFT PASS: 8 chains, longest 816 flops
+   CLOCK REPORT PASS
+   TRUNK REPORT PASS
+   FOUR STATE PASS
+   PASS  frozen       7 of 7 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        9 of 9 items passed
+   SIGNOFF PASS rlw_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen figures against their goals, set before the first sign-off:
+
+=================== ========== ==========
+Figure              Goal       signoff-9
+=================== ========== ==========
+cells_moved         0          0
+cells_added         450 max    343
+cells_removed       200 max    173
+cells_resized       .          0
+nets_rerouted       1,500 max  860
+=================== ========== ==========
+
+Timing before and after, from sign-off:
+
+=============================== ============ ============
+Figure                          signoff-8    signoff-9
+=============================== ============ ============
+setup slack, func, slow         +0.630 ns    +0.630 ns
+hold slack, fast                +0.041 ns    +0.051 ns
+setup slack, shift, slow        +6.636 ns    +6.571 ns
+cell area                       746,816 um2  748,578 um2
+wire length                     2,635,406 um 2,648,826 um
+power, typical, workload        23.61 mW     23.62 mW
+=============================== ============ ============
+
+The first sign-off of revision 2 (run eco-dev) failed electrical on
+``port_buffers``: the cone of the flag's reset logic read ``core_rst_n``
+on the port net, because the patch joined ports behind a buffer only when
+it was the port buffer cell, and ``core_rst_n`` drives a ``buf_8`` that
+the repair put there. Commit 02afa39 joins behind any single buffer and
+stops where a port has none. The views of revision 2 were written by the
+base's scripts on the revision 2 database and checked against flat timing
+(``VIEWS PASS``, worst 0.002 ns).

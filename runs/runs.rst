@@ -78,4 +78,6 @@ signoff-6             981ccaf   sign-off     +0.630     0.000      +0.041    0  
 signoff-7             8709dbe   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_6 (section 7)
 signoff-8             ed97717   sign-off     +0.630     0.000      +0.041    0          0     746,816      signoff_8
 eco-dev               cb51591   ECO rev. 2   +0.630     0.000      +0.052    0          0     .            eco_rev2
+signoff-9             87f4e49   sign-off     +0.630     0.000      +0.041    0          0     746,816      eco_rev2 (section 8)
+signoff-9             02afa39   ECO rev. 2   +0.630     0.000      +0.051    0          0     748,578      eco_rev2 (section 8)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -27,7 +27,7 @@ limits, a `[frozen]` table and its own goals.
 | revision | release | change | state |
 |---|---|---|---|
 | 1 | 1.1 (tag v1.1) | first release | signed off (runs signoff-6, signoff-8) |
-| 2 | 1.2 (not tagged) | UNDERRUN_COUNT reads 65,535 once the count wraps; ID 7:0 = 0x02 | **not signed off yet**: run signoff-9's sign-off was running |
+| 2 | 1.2 (tag v1.2) | UNDERRUN_COUNT reads 65,535 once the count wraps; ID 7:0 = 0x02 | signed off (run signoff-9) |
 
 **Revision 1 is signed off.** Run signoff-8 (runs/signoff_8.rst) is `make
 signoff` at eight threads from an empty build folder at commit ed97717
@@ -36,24 +36,22 @@ every own check passing, 150 minutes, with the figures of run signoff-6 to
 the last digit and `runs/signoff.csv` unchanged. This closes the earlier
 open item that no run had made the present flow from an empty folder.
 
-**Revision 2 is not signed off yet.** Its first sign-off (run eco-dev, on
-run signoff-7's database, ECO stages of commit cb51591) ended SIGNOFF FAIL
-with 29 groups passed and one item failed: electrical `port_buffers`, since
-the cone copied for the new reset logic read `core_rst_n` on the port net,
-ahead of the port's buffer. Commit 02afa39 joins cones behind a port's
-buffer. Run signoff-9 then made both revisions in one build folder started
-empty: `make finish` and `make signoff` with their stages at commit 87f4e49,
+**Revision 2 is signed off in run signoff-9.** Run signoff-9 made both
+revisions in one build folder started empty, at eight threads:
+`make finish` and `make signoff` with the base stages at commit 87f4e49,
 and `make signoff-eco` with the ECO stages at commit 02afa39 (the commits
 between change only `eco/`, documents and run records, none of them an
-input of a base stage). Its base sign-off ended **SIGNOFF PASS**, 29
-groups, every own check passing, in 162 minutes from an empty folder, with
-run signoff-6's figures. Its revision 2 ECO met every repair limit in two
-rounds (37 cells added, 0 resized, 0 moved; setup +0.630 ns, hold
-+0.051 ns), its own checks and `[frozen]` table check passed, and its
-sign-off had passed electrical (19 of 19), slack, corners, frozen, clocks,
-constrained, exceptions and sdc when this README was written; the rest of
-that sign-off was still running. The revision 2 views were written and
-checked (`VIEWS PASS`, worst 0.002 ns).
+input of a base stage, so every base stage is that of commit 02afa39 too).
+The base sign-off ended **SIGNOFF PASS**, 29 groups, every own check
+passing, 162 minutes from the empty folder, with run signoff-6's figures.
+The revision 2 sign-off with `--record` ended **SIGNOFF PASS
+rlw_engine_eco: 30 passed** (frozen included; rebuilt, levels, faults and
+record not applicable), with the `[frozen]` table check, the floorplan
+check, the scan shift through every chain, the clock and trunk reports with
+their failing cases and the four-state check all passing on the revision 2
+database. Before it, run eco-dev's sign-off had failed electrical on one
+item (the cone of the new reset logic read `core_rst_n` ahead of the port's
+buffer), which commit 02afa39 fixed (runs/eco_rev2.rst).
 
 Release 1.1 figures below are from run signoff-6 (runs/signoff_6.rst),
 which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
@@ -115,8 +113,6 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
 - The ECO stage runs one round. A second round, tried on a trial database,
   stopped in design repair with RSZ-0074, so the stage cannot yet repeat
   while it converges; one round met every limit in run signoff-6.
-- Revision 2 is not signed off until run signoff-9's revision 2 sign-off
-  ends; release 1.2 is not tagged and its `--release` run is not made.
 - CI took 52 minutes at this landing, beside three layout runs on the same
   machine (32 minutes before revision 2), against an aim of about 20.
 - DRC density is not checked by the command; the block carries no fill and
@@ -145,29 +141,42 @@ finish stage writes the outputs. `make signoff-eco` runs it, checks the
 committed `[frozen]` table against the patch stage's lists, runs the own
 checks on the revision 2 database and the sign-off with `--record`.
 
-The table gives revision 2's targets on the ECO database. Figures marked
-eco-dev are from the development run on run signoff-7's database, ECO
-stages of commit cb51591 (before the port buffer fix).
+The table gives revision 2's targets, every one measured again on the
+revision 2 database of run signoff-9 (commit 02afa39 for the ECO stages)
+unless the row names another run; `runs/signoff.csv` holds its recorded
+figures under `rlw_engine_eco`.
 
 | target | limit or goal | measured | run | state |
 |---|---|---|---|---|
-| changed inputs found | every register input and gate enable | 16 register inputs, 2 new (the flag), 0 gate enables; 1,327 more equal by proof | eco-dev | . |
-| cells_moved | 0 | 0 | eco-dev (frozen check) | met |
-| cells_added | at most 450 | 340: 306 by the patch (304 cone cells, flag, clock leaf) and 34 by the repair | eco-dev | met |
-| cells_removed | at most 200 | 173 | eco-dev | met |
-| nets_rerouted | at most 1,500 (from the base ECO stage: 322 nets changed for 276 routed again) | 840 | eco-dev | met |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 items pass | eco-dev | met |
-| bench on the patched copy | 12 runs pass, the new run fails on the base RTL | 17 of 17 items; base RTL fails every run | helper run on the patched copy | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 100%; 28 of 30, 19 of 20 | patched copy | met |
-| setup, hold (repair rounds' extraction) | at least 0 | +0.630 ns, +0.051 ns | signoff-9 | met |
-| setup, hold (sign-off) | at least 0 | +0.630 ns, +0.052 ns | eco-dev | met |
-| bench and gate simulation of every run on the ECO netlist (case E1) | pass | 17 of 17, 24 of 24 | eco-dev | met |
-| LVS, DRC, IR drop, power | as release 1.1 | LVS 12 of 12; DRC, IR (0.170%) and power (23.62 mW) pass | eco-dev | met |
+| changed inputs found | every register input and gate enable | 16 register inputs, 2 new (the flag), 0 gate enables; 1,327 more equal by proof | signoff-9 | . |
+| cells_moved | 0 | 0 | signoff-9 | met |
+| cells_added | at most 450 | 343: 306 by the patch (304 cone cells, flag, clock leaf), 37 by the repair | signoff-9 | met |
+| cells_removed | at most 200 | 173 | signoff-9 | met |
+| cells_resized | reported | 0 | signoff-9 | . |
+| nets_rerouted | at most 1,500 (from the base ECO stage: 322 nets changed for 276 routed again) | 860 | signoff-9 | met |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 items pass | signoff-9 | met |
+| sustained throughput, underruns on the workload | 512 cycles a row, 0 | 512, 0 | signoff-9 | met |
+| bench, coverage, mutants (patched copy) | pass; 90% lines and branches; 85% and 70% caught | 12 runs (17 of 17 items); 100% and 100%; 28 of 30, 19 of 20 | signoff-9 | met |
+| new run on the base RTL | fails | every run fails on the ID, the new run on the count (runs/eco_rev2.rst, section 7) | bench patch on the base RTL | met |
+| gate simulation of every run on the ECO netlist, equivalence (case E1) | pass | 24 of 24; equiv 6 of 6 | signoff-9 | met |
+| standard cells | limit 62,000 | 37,075 without buffers and ties; 48,487 placed | signoff-9 | met |
+| outline, utilization | die at most 2,782,434 um2 | 2,782,433 um2, aspect 1.4996; 59.4% | signoff-9 | met |
+| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass; 8 chains, hclk chain 241 flops | signoff-9 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.856, 0.925, 0.877, 0.888 ns | signoff-9 | met |
+| enable setup, slow; enable hold, fast | at least 0 | 6.200, 6.030, 5.923, 5.741 ns; 0.652, 0.704, 0.712, 0.758 ns | signoff-9 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-9 | met |
+| insertion delay, slow | at most 2.7 ns | core 2.552, pix 1.467, hclk 0.863 ns | signoff-9 | met |
+| skew, SRAM pins included | at most 0.6 ns | core 0.515, pix 0.185, hclk 0.104 ns | signoff-9 | met |
+| sign-off setup, both modes, every corner | 0 | +0.630 ns (func, slow); shift +6.571 ns | signoff-9 | met |
+| sign-off hold, both modes, every corner | 0 | +0.051 ns (fast) | signoff-9 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | pass; port register skew 0.213 ns at most, 79.6 ps | signoff-9 | met |
+| electrical | sign-off group | 19 of 19 (18 of 19 in run eco-dev, before commit 02afa39) | signoff-9 | met |
+| antenna, structure, crossings, routing | sign-off groups | pass | signoff-9 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-9 | met, density for the chip |
+| static IR drop | at most 3% per rail | 0.170% (2.04 mV) | signoff-9 | met |
+| power | reported | 23.62 mW at typical on the workload run | signoff-9 | . |
 | hand-off views of revision 2 | within 2% of the period | 6 Liberty views within 0.002 ns, `VIEWS PASS` | signoff-9 | met |
-| electrical | sign-off group | 18 of 19 in eco-dev (`core_rst_n` met logic with no buffer); 19 of 19 in signoff-9 | signoff-9 | met |
-| equivalence, crossings, structure, placement, grid, antenna | sign-off groups | pass | eco-dev | met |
-| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass (scan 8 chains, hclk 241 flops); the floorplan check first stopped on a missing report and passed once given the base's (commit cb51591) | eco-dev | met |
-| all other targets of release 1.1 | as above | to be measured in run signoff-9 | signoff-9 | open |
+| ECO stage time at eight threads | reported | patch route 22.5 min, repair 21.6 min (two rounds) | signoff-9 | . |
 
 ## Release
 
