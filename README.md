@@ -27,7 +27,7 @@ limits, a `[frozen]` table and its own goals.
 | revision | release | change | state |
 |---|---|---|---|
 | 1 | 1.1 (tag v1.1) | first release | signed off (runs signoff-6, signoff-8) |
-| 2 | 1.2 (tag v1.2) | UNDERRUN_COUNT reads 65,535 once the count wraps; ID 7:0 = 0x02 | signed off (run signoff-9) |
+| 2 | 1.2 (tag v1.2) | UNDERRUN_COUNT reads 65,535 once the count wraps; ID 7:0 = 0x02 | signed off (run signoff-9, `--release` passed) |
 
 **Revision 1 is signed off.** Run signoff-8 (runs/signoff_8.rst) is `make
 signoff` at eight threads from an empty build folder at commit ed97717
@@ -110,11 +110,22 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
   their check.
 
 ### Open
-- The ECO stage runs one round. A second round, tried on a trial database,
-  stopped in design repair with RSZ-0074, so the stage cannot yet repeat
-  while it converges; one round met every limit in run signoff-6.
+- The base's ECO stage runs one round. A second round, tried on a trial
+  database, stopped in design repair with RSZ-0074; one round met every
+  limit in run signoff-6. Revision 2's repair stage runs rounds until
+  nothing is left (two in run signoff-9), each after an extraction in a
+  session of its own.
 - CI took 52 minutes at this landing, beside three layout runs on the same
   machine (32 minutes before revision 2), against an aim of about 20.
+- Run signoff-9's base and ECO stages ran at two commits (87f4e49 and
+  02afa39) that differ only outside the base stages' inputs, rather than
+  at one commit.
+- Revision 2 weaknesses: the cone script's handling of a changed clock gate
+  enable (case E1) is written but no run has exercised it, since this
+  change alters no enable; the random vectors of its cross-check hit none
+  of the 16 changed inputs; the new bench run stops `core_clk` during the
+  65,536 underruns, a stimulus the interface does not state, and its read
+  in the wrap cycle relies on the fixed 2 to 1 ratio of hclk and pix_clk.
 - DRC density is not checked by the command; the block carries no fill and
   leaves density to the chip.
 - Weaknesses: the mutant proofs assume functional mode and model the SRAMs
@@ -187,9 +198,12 @@ database ended SIGNOFF PASS, 30 groups passed (runs/signoff_6.rst).
 Release 1.0 (tag v1.0, run signoff-2) was not signed off: electrical was
 open.
 
-Release 1.2 (revision 2) is not tagged: it waits for run signoff-9's
-revision 2 sign-off and `signoff run signoff/rlw_engine_eco.toml
---release` on its database.
+Release 1.2 (tag v1.2) is revision 2, from the revision 2 database of run
+signoff-9 (ECO stages at commit 02afa39, on the base that the same run
+built from an empty folder). `signoff run signoff/rlw_engine_eco.toml
+--release` on that database ended **SIGNOFF PASS rlw_engine_eco: 31
+passed** (record 18 of 18; rebuilt, levels and faults not applicable). The
+tag is on the commit that carries this README and run signoff-9's record.
 
 ## Documents
 
