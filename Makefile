@@ -14,6 +14,7 @@ all: finish
 # ---------------------------------------------------------------- flow stages
 include flow/flow.mk
 include eco/eco.mk
+include grade125/grade.mk
 
 # ---------------------------------------------------------------- function
 bench:

@@ -4,6 +4,11 @@
 
 source /opt/signoff/sdc.tcl
 
+# ------------------------------------------------------------------ build
+# The bound on crossings follows the build, as in the functional mode: the
+# flow's settings and each sign-off mode's vars set it.
+set rlw_crossing_bound $::RLW_CROSSING_NS
+
 # ------------------------------------------------------------------ clocks
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name pix_clk  -period 40.0 [get_ports pix_clk]
@@ -69,31 +74,31 @@ set_output_delay {*}$outside -min 0.0  $ahb_out
 # the functional mode.
 
 # core_clk to pix_clk: Gray write pointer and carried core reset.
-set_max_delay 8.6 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]
+set_max_delay $rlw_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]
 
 # core_clk to pix_clk: synchronized, so no hold relation exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 
 # pix_clk to core_clk: Gray read pointer and carried pixel reset.
-set_max_delay 8.6 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
+set_max_delay $rlw_crossing_bound -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
 
 # pix_clk to core_clk: synchronized, so no hold relation exists.
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
 
 # pix_clk to hclk: Gray underrun count.
-set_max_delay 8.6 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
+set_max_delay $rlw_crossing_bound -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
 
 # pix_clk to hclk: synchronized, so no hold relation exists.
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
 
 # hclk to core_clk: request toggles and the data they qualify.
-set_max_delay 8.6 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $rlw_crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # hclk to core_clk: synchronized or held under a toggle, so no hold relation exists.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core_clk to hclk: acknowledge toggle, status and qualified read data.
-set_max_delay 8.6 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $rlw_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # core_clk to hclk: synchronized or held under the acknowledge, so no hold relation exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

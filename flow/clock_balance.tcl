@@ -43,7 +43,25 @@ foreach region $trunk_regions {
   }
   lappend core_roots [[$root findITerm X] getNet]
 }
-balance_clock core_clk $core_roots $tree_route_latency route_pad global_route
+# The queue macros' branch, where the build gives it a target of its own.
+set queue_branch {}
+if {$queue_clock_target ne ""} {
+  set branch_root [$block findInst tree_queue_root]
+  if {$branch_root eq "NULL"} {
+    error "tree_queue_root is missing"
+  }
+  set queue_pins {}
+  foreach iterm [gated_sinks [[$branch_root findITerm X] getNet]] {
+    if {[[[$iterm getInst] getMaster] getName] eq $queue_sram} {
+      lappend queue_pins $iterm
+    }
+  }
+  if {[llength $queue_pins] != 8} {
+    error "[llength $queue_pins] queue macro clock pins below tree_queue_root, 8 expected"
+  }
+  set queue_branch [list [list [$branch_root findITerm A] $queue_pins $queue_clock_target]]
+}
+balance_clock core_clk $core_roots $tree_route_latency route_pad global_route $queue_branch
 balance_clock pix_clk [list [[$block findBTerm pix_clk] getNet]] 1e9 route_pad global_route
 balance_clock hclk    [list [[$block findBTerm hclk] getNet]]    1e9 route_pad global_route
 

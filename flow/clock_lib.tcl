@@ -314,8 +314,17 @@ proc tree_points {roots} {
 # ceiling, fixed in the first round, since a pad is longer than the window
 # and the latest point would otherwise climb with every round. After global
 # routing each round is routed incrementally and judged on the new routes.
-proc balance_clock {clock roots ceiling prefix stage} {
+# Extra points, each {pin sinks target}, aim at a target of their own and
+# do not set the common one.
+proc balance_clock {clock roots ceiling prefix stage {extra {}}} {
   set points [tree_points $roots]
+  set common [llength $points]
+  set aims   [lrepeat $common ""]
+  foreach entry $extra {
+    lassign $entry iterm sinks aim
+    lappend points [list $iterm $sinks]
+    lappend aims $aim
+  }
   set padded_total 0
   for {set round 0} {$round < $::tree_max_pads} {incr round} {
     if {$stage eq "placement"} {
@@ -327,7 +336,7 @@ proc balance_clock {clock roots ceiling prefix stage} {
     foreach point $points {
       lappend means [point_mean [lindex $point 1]]
     }
-    set known [lsearch -all -inline -not -exact $means ""]
+    set known [lsearch -all -inline -not -exact [lrange $means 0 [expr {$common - 1}]] ""]
     if {[llength $known] == 0} {
       error "balance: no point of $clock has a propagated arrival"
     }
@@ -339,8 +348,11 @@ proc balance_clock {clock roots ceiling prefix stage} {
       global_route -start_incremental
     }
     set padded 0
-    foreach point $points mean $means {
-      if {$mean ne "" && $mean < $target - $::tree_balance_window} {
+    foreach point $points mean $means aim $aims {
+      if {$aim eq ""} {
+        set aim $target
+      }
+      if {$mean ne "" && $mean < $aim - $::tree_balance_window} {
         pad_branch [lindex $point 0] ${prefix}_$::pad_count
         incr ::pad_count
         incr padded
@@ -351,7 +363,11 @@ proc balance_clock {clock roots ceiling prefix stage} {
       global_route -end_incremental
     }
     puts [format "balance %-8s round %2d  points %3d  target %.3f  earliest %.3f  latest %.3f  padded %3d" \
-      $clock $round [llength $points] $target [tcl::mathfunc::min {*}$known] $latest $padded]
+      $clock $round $common $target [tcl::mathfunc::min {*}$known] $latest $padded]
+    foreach point [lrange $points $common end] mean [lrange $means $common end] aim [lrange $aims $common end] {
+      puts [format "balance %-8s round %2d  point %s  target %.3f  mean %s" $clock $round \
+        [[[lindex $point 0] getInst] getName] $aim [expr {$mean eq "" ? "none" : [format %.3f $mean]}]]
+    }
     incr padded_total $padded
     if {$padded == 0} {
       break

@@ -254,6 +254,44 @@ foreach inst [leaf_gates] {
 puts "leaf gates: [llength [concat {*}[dict values $leaf_feeds]]], tree buffers: $tree_count"
 detailed_placement
 
+# ------------------------------------------------------------------ queue macro branch
+# Where the build sets a latency target for the queue macros' clock pins,
+# those pins leave the queue region's register tree for a branch of their
+# own from the regional gate's output, ahead of the region root, so that
+# the balance holds them earlier than the flops: the macros launch the read
+# paths, whose clock-to-output time binds the period. The capture registers
+# stay on the register tree, since they launch the lane search stage.
+set queue_branch {}
+if {$queue_clock_target ne ""} {
+  set queue_root [lindex $region_roots [lsearch -exact $trunk_regions queue]]
+  set queue_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $queue_sram} {
+      continue
+    }
+    foreach name {A_CLK B_CLK} {
+      set iterm [$inst findITerm $name]
+      if {[$iterm getNet] ne $queue_root} {
+        error "[$inst getName]/$name is not on the queue region's root net"
+      }
+      lappend queue_pins $iterm
+    }
+  }
+  if {[llength $queue_pins] != 8} {
+    error "[llength $queue_pins] queue macro clock pins found, 8 expected"
+  }
+  foreach iterm $queue_pins {
+    $iterm disconnect
+  }
+  set gate_out [[$block findInst u_clock_control.u_gate_queue.u_cell] findITerm GCLK]
+  set branch   [new_net tree_queue_root_net]
+  lassign [centroid $queue_pins] x y
+  set branch_root [trunk_buffer tree_queue_root $tree_root_cell [$gate_out getNet] $branch $x $y]
+  build_tree $branch $queue_pins 2
+  set queue_branch [list [list [$branch_root findITerm A] $queue_pins $queue_clock_target]]
+  puts [format "queue macro branch: %d pins, target %.3f ns" [llength $queue_pins] $queue_clock_target]
+}
+
 # Register trees start at each region root, at the ungated tap and at the
 # two port roots, and take the SRAM clock pins like any flop. The leaf gate
 # feeds of a root keep as many of its top loads as they need for a single
@@ -289,7 +327,7 @@ detailed_placement
 # core_clk aims at the leaf latency, the other clocks at their own latest
 # point.
 set pad_count 0
-balance_clock core_clk [concat $region_roots [list [dict get $branch_ends ungated]]] $tree_leaf_latency tree_pad placement
+balance_clock core_clk [concat $region_roots [list [dict get $branch_ends ungated]]] $tree_leaf_latency tree_pad placement $queue_branch
 balance_clock pix_clk [list [[$block findBTerm pix_clk] getNet]] 1e9 tree_pad placement
 balance_clock hclk    [list [[$block findBTerm hclk] getNet]]    1e9 tree_pad placement
 detailed_placement

@@ -5,9 +5,12 @@
 export RLW_BUILD       ?= build/rlw_engine
 export RLW_DESIGN_JSON ?= design.json
 export RLW_THREADS     ?= 4
+# A build's own settings file (flow/settings.tcl sources it last); empty
+# for the 115 MHz grade, whose values are the defaults.
+export RLW_BUILD_SETTINGS ?=
 
 FLOW_LOGS     := $(RLW_BUILD)/logs
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl $(RLW_BUILD_SETTINGS)
 FLOW_SDC      := constraints/rlw_engine.func.sdc
 FLOW_SCAN     := flow/scan.tcl
 FLOW_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RLW_DESIGN_JSON))

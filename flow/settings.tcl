@@ -20,6 +20,23 @@ set thread_count    [from_env RLW_THREADS 4]
 
 set func_sdc        constraints/rlw_engine.func.sdc
 
+# ------------------------------------------------------------------ build
+# Settings that follow the build, with the 115 MHz grade's values here. A
+# build names a file of its own in RLW_BUILD_SETTINGS, which is sourced at
+# the end of this file and sets them again: the core clock's period and the
+# bound on crossings and reset ports (both read by the constraints), the
+# synthesis target, and the clock latency target of the queue macros' clock
+# pins (empty: they hang on the register trees like any flop), and the
+# limits file.
+set core_period_ns     8.695
+set crossing_bound_ns  8.6
+set abc_clock_ps       8695
+set queue_clock_target {}
+
+# The specification's limits of this build, which the floorplan check reads
+# for the outline.
+set limits_file        signoff/rlw_engine.limits.toml
+
 # ------------------------------------------------------------------ kit
 set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -64,7 +81,6 @@ set port_buffer     sg13g2_buf_4
 
 # ------------------------------------------------------------------ synthesis
 set leaf_gate_min_flops 16
-set abc_clock_ps    8695
 set abc_driver      sg13g2_buf_4
 set abc_load_ff     6.0
 
@@ -255,3 +271,17 @@ set cts_hold_margin     0.05
 # ------------------------------------------------------------------ finish
 set layer_map         $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 set extraction_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ------------------------------------------------------------------ this build
+set build_settings [from_env RLW_BUILD_SETTINGS ""]
+if {$build_settings ne ""} {
+  if {![file exists $build_settings]} {
+    error "build settings $build_settings are missing"
+  }
+  source $build_settings
+}
+
+# The constraints read the period and the bound as global variables, which
+# sign-off sets from each mode's vars.
+set ::RLW_CORE_PERIOD_NS $core_period_ns
+set ::RLW_CROSSING_NS    $crossing_bound_ns

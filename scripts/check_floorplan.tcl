@@ -27,7 +27,6 @@ set target_chains {
 set database         [from_env RLW_CHECK_DB $build_dir/3_place.odb]
 set floorplan_report $report_dir/floorplan.txt
 set order_report     $report_dir/scan_order.txt
-set limits_file      signoff/rlw_engine.limits.toml
 
 set failures 0
 proc result {passed name detail} {

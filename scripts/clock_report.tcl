@@ -165,6 +165,84 @@ foreach clock {core_clk pix_clk hclk} {
   }
 }
 
+# ------------------------------------------------------------------ queue macros
+# The queue macros' clock pins launch the read paths, and the registers
+# that capture their read data launch the lane search stage, so both
+# latencies are stated, with the target of the queue pins where the build
+# sets one.
+set queue_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $queue_sram} {
+    lappend queue_clocks [$inst getName]/A_CLK [$inst getName]/B_CLK
+  }
+}
+if {[llength $queue_clocks] != 8} {
+  stop "[llength $queue_clocks] queue macro clock pins found, 8 expected"
+}
+proc spread {label pins} {
+  set times {}
+  foreach name $pins {
+    set time [arrival $name core_clk]
+    if {$time eq ""} {
+      stop "$name has no core_clk arrival"
+    }
+    lappend times $time
+  }
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts [format "INFO  core_clk %-18s %.3f to %.3f ns  (%d pins)%s" $label $low $high [llength $pins] \
+    [expr {$label eq "queue macro pins" && $::queue_clock_target ne "" ? [format ", target %.3f" $::queue_clock_target] : ""}]]
+}
+# Read data are followed through at most three levels of logic.
+proc capture_registers {inst} {
+  set found {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          continue
+        }
+        if {[$load findITerm CLK] ne "NULL"} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend found [$load getName]/CLK
+          }
+        } elseif {$level < 3} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return $found
+}
+set capture_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $queue_sram} {
+    lappend capture_clocks {*}[capture_registers $inst]
+  }
+}
+set capture_clocks [lsort -unique $capture_clocks]
+if {![llength $capture_clocks]} {
+  stop "the queue macros' read data reach no register"
+}
+spread "queue macro pins" $queue_clocks
+spread "capture registers" $capture_clocks
+
 # ------------------------------------------------------------------ regional gates
 set latency_target    1.0
 set latency_tolerance 0.2

@@ -1,15 +1,9 @@
 # ==============================================================================
-# rlw_engine.common.toml : modes, macros, scan and crossings of both revisions
+# rlw_engine.common.toml : macros, scan and crossings of every build
 # ==============================================================================
 
-# ------------------------------------------------------------------ modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/rlw_engine.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rlw_engine.shift.sdc"]
+# Each configuration names its own modes, since the constraints read the
+# core clock's period and the crossing bound from each mode's vars.
 
 # ------------------------------------------------------------------ macros
 [[macro]]

@@ -1,0 +1,94 @@
+# ==============================================================================
+# grade.mk : the 125 MHz speed grade, revision 2 with core_clk at 8.0 ns
+# ==============================================================================
+
+# The grade is built from revision 2's patched source by the flow's own
+# stages, in a folder of its own, with grade125/settings.tcl as its build
+# settings (architecture, section 12).
+GRADE_BUILD    := build/rlw_engine_125
+GRADE_SOURCE   := $(GRADE_BUILD)/source
+GRADE_STAMPS   := $(GRADE_BUILD)/stamps
+GRADE_SETTINGS := grade125/settings.tcl
+GRADE_PATCHES  := $(sort $(wildcard grade125/patches/*.patch))
+GRADE_CONFIG   := signoff/rlw_engine_125.toml
+GRADE_SIGNOFF  := signoff run $(GRADE_CONFIG) -j $(THREADS)
+GRADE_PERIOD   := 8.0
+
+GRADE_MAKE := $(MAKE) --no-print-directory RLW_BUILD=$(GRADE_BUILD) \
+  RLW_DESIGN_JSON=$(GRADE_SOURCE)/design.json RLW_BUILD_SETTINGS=$(GRADE_SETTINGS)
+
+.PHONY: grade-source grade-synth grade-place grade-125 bench-125 early-125 signoff-125 views-125 check-views-125 \
+  check-pins-125 check-pins-125-bad check-pins-125-place
+
+grade-source: $(GRADE_SOURCE)/design.json
+
+# ------------------------------------------------------------------ patched copy
+# Revision 2's patches, then the grade's own, on a copy of the frozen RTL,
+# bench and model; the copy's design description carries core_clk at 8.0 ns.
+INPUTS_grade_source := $(ECO_PATCHES) $(GRADE_PATCHES) eco/copy_source.py grade125/set_clock.py \
+  $(FLOW_RTL) tb/rlw_engine_tb.sv tb/rlw_model.sv $(RLW_DESIGN_JSON)
+
+$(GRADE_STAMPS)/grade_%.sha256: FORCE
+	@mkdir -p $(GRADE_STAMPS)
+	@sha256sum $(INPUTS_grade_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(GRADE_SOURCE)/design.json: $(GRADE_STAMPS)/grade_source.sha256
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r rtl tb $(RLW_DESIGN_JSON) $(GRADE_SOURCE)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCE) < $$patch || exit 1; done
+	python3 eco/copy_source.py $(GRADE_SOURCE)/design.json
+	python3 grade125/set_clock.py $(GRADE_SOURCE)/design.json core_clk $(GRADE_PERIOD)
+
+# ------------------------------------------------------------------ stages
+grade-synth: grade-source
+	$(GRADE_MAKE) synth
+
+grade-place: grade-source
+	$(GRADE_MAKE) place
+
+grade-125: grade-source
+	$(GRADE_MAKE) finish
+
+# ------------------------------------------------------------------ function and early checks
+bench-125: grade-source
+	$(GRADE_SIGNOFF) --only lock,design,bench --out build/signoff/bench_125
+
+early-125: grade-place
+	$(GRADE_SIGNOFF) --early $(GRADE_BUILD)/3_place.odb --out build/signoff/early_125
+
+# ------------------------------------------------------------------ pins and outline
+# The grade's die and pins must equal revision 2's, which keeps the base's
+# floorplan. The routed check compares the final DEFs, the placed one the
+# placed DEFs of the grade and the base. The -bad target moves one pin in a
+# copy of the grade's DEF and passes only if the comparison fails.
+check-pins-125:
+	python3 scripts/compare_pins.py build/rlw_engine_eco/6_final.def $(GRADE_BUILD)/6_final.def
+
+check-pins-125-place:
+	python3 scripts/compare_pins.py $(RLW_BUILD)/3_place.def $(GRADE_BUILD)/3_place.def
+
+check-pins-125-bad:
+	mkdir -p $(GRADE_BUILD)/cases
+	python3 scripts/compare_pins.py --move-pin core_clk $(GRADE_BUILD)/3_place.def $(GRADE_BUILD)/cases/moved_pin.def
+	! python3 scripts/compare_pins.py $(GRADE_BUILD)/3_place.def $(GRADE_BUILD)/cases/moved_pin.def > $(GRADE_BUILD)/cases/moved_pin.log
+	cat $(GRADE_BUILD)/cases/moved_pin.log
+	grep -q '^FAIL  pin core_clk' $(GRADE_BUILD)/cases/moved_pin.log
+
+# ------------------------------------------------------------------ sign-off
+# The own checks of the base run on the grade's database through a make of
+# the grade's folder, then the pin comparison with revision 2, then the
+# sign-off run, which writes its figures to runs/signoff.csv.
+signoff-125: grade-125
+	status=0; \
+	for check in $(OWN_CHECKS); do $(GRADE_MAKE) $$check || status=1; done; \
+	$(MAKE) --no-print-directory check-pins-125 check-pins-125-bad || status=1; \
+	$(GRADE_SIGNOFF) --record || status=1; \
+	exit $$status
+
+views-125: grade-125
+	$(GRADE_MAKE) views
+
+check-views-125:
+	$(GRADE_MAKE) check-views

@@ -1,0 +1,25 @@
+# ==============================================================================
+# settings.tcl : build settings of the 125 MHz speed grade
+# ==============================================================================
+
+# Sourced last by flow/settings.tcl when RLW_BUILD_SETTINGS names this file
+# (architecture, section 12). The grade is revision 2 with core_clk at
+# 125 MHz; every other setting is the 115 MHz grade's.
+
+# Core clock period and the bound on crossings and reset ports, below one
+# core period, as the grade's limits give them.
+set core_period_ns     8.0
+set crossing_bound_ns  7.9
+
+# Synthesis maps for the grade's period.
+set abc_clock_ps       8000
+
+# The eight queue macro clock pins are clocked early, on a branch of their
+# own, so that the read paths gain what the macros' 6.6 ns clock-to-output
+# time leaves short at 8.0 ns. The target lies above the skew floor of the
+# latest flop less 0.6 ns (about 1.95 ns); the capture registers keep the
+# register tree's latency, since they launch the lane search stage.
+set queue_clock_target 2.05
+
+# The grade's limits, which hold the same outline.
+set limits_file        signoff/rlw_engine_125.limits.toml
