@@ -353,6 +353,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold  -hold_margin  $cts_hold_margin
+run_hooks cts_after_repair
 
 unset_dont_touch $trunk_cells
 

@@ -5,12 +5,13 @@
 export RLW_BUILD       ?= build/rlw_engine
 export RLW_DESIGN_JSON ?= design.json
 export RLW_THREADS     ?= 4
-# A build's own settings file (flow/settings.tcl sources it last); empty
-# for the 115 MHz grade, whose values are the defaults.
+# A build's own settings file (flow/settings.tcl sources it last) and hook
+# scripts; empty for the 115 MHz grade, whose values are the defaults.
 export RLW_BUILD_SETTINGS ?=
+export RLW_BUILD_HOOKS    ?=
 
 FLOW_LOGS     := $(RLW_BUILD)/logs
-FLOW_SETTINGS := flow/settings.tcl $(RLW_BUILD_SETTINGS)
+FLOW_SETTINGS := flow/settings.tcl $(RLW_BUILD_SETTINGS) $(RLW_BUILD_HOOKS)
 FLOW_SDC      := constraints/rlw_engine.func.sdc
 FLOW_SCAN     := flow/scan.tcl
 FLOW_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RLW_DESIGN_JSON))

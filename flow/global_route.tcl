@@ -52,6 +52,7 @@ repair_timing -hold  -hold_margin  $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+run_hooks grt_after_repair
 
 unset_dont_touch $clock_cells
 global_connect

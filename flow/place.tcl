@@ -73,6 +73,7 @@ puts "registers moved to their SRAM pins: $sram_registers"
 if {$place_after_global ne ""} {
   source $place_after_global
 }
+run_hooks place_before_repair
 
 # ------------------------------------------------------------------ repair
 estimate_parasitics -placement
@@ -99,6 +100,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # the long wires from the queue channels into the lanes are sized and
 # buffered on their real lengths.
 repair_timing -setup -setup_margin $place_setup_margin
+run_hooks place_after_repair
 
 # ------------------------------------------------------------------ detailed placement
 detailed_placement

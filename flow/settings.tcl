@@ -26,8 +26,8 @@ set func_sdc        constraints/rlw_engine.func.sdc
 # the end of this file and sets them again: the core clock's period and the
 # bound on crossings and reset ports (both read by the constraints), the
 # synthesis target, and the clock latency target of the queue macros' clock
-# pins (empty: they hang on the register trees like any flop), and the
-# limits file.
+# pins (empty: they hang on the register trees like any flop), the limits
+# file and the build's own hook scripts.
 set core_period_ns     8.695
 set crossing_bound_ns  8.6
 set abc_clock_ps       8695
@@ -36,6 +36,24 @@ set queue_clock_target {}
 # The specification's limits of this build, which the floorplan check reads
 # for the outline.
 set limits_file        signoff/rlw_engine.limits.toml
+
+# Scripts of a build's own, each named after the point of a stage that
+# sources it (RLW_BUILD_HOOKS, a list of files named POINT.tcl); none here.
+set hook_points {place_before_repair place_after_repair cts_after_repair grt_after_repair}
+set build_hooks [from_env RLW_BUILD_HOOKS ""]
+foreach file $build_hooks {
+  if {![file exists $file] || [file rootname [file tail $file]] ni $hook_points} {
+    error "build hook $file is missing or names no point of $hook_points"
+  }
+}
+proc run_hooks {point} {
+  foreach file $::build_hooks {
+    if {[file rootname [file tail $file]] eq $point} {
+      puts "build hook: $file"
+      uplevel #0 [list source $file]
+    }
+  }
+}
 
 # ------------------------------------------------------------------ kit
 set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -81,6 +99,7 @@ set port_buffer     sg13g2_buf_4
 
 # ------------------------------------------------------------------ synthesis
 set leaf_gate_min_flops 16
+set abc_script      "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 set abc_driver      sg13g2_buf_4
 set abc_load_ff     6.0
 

@@ -64,7 +64,7 @@ set abc_args {}
 foreach cell $synth_dont_use {
   lappend abc_args -dont_use $cell
 }
-abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
+abc -script $abc_script \
     -liberty $cell_lib_slow -constr $constraints -D $abc_clock_ps {*}$abc_args
 
 splitnets

@@ -4,18 +4,20 @@
 
 # The grade is built from revision 2's patched source by the flow's own
 # stages, in a folder of its own, with grade125/settings.tcl as its build
-# settings (architecture, section 12).
+# settings and the scripts in grade125/hooks, if any, sourced at the stages'
+# hook points (architecture, section 12).
 GRADE_BUILD    := build/rlw_engine_125
 GRADE_SOURCE   := $(GRADE_BUILD)/source
 GRADE_STAMPS   := $(GRADE_BUILD)/stamps
 GRADE_SETTINGS := grade125/settings.tcl
 GRADE_PATCHES  := $(sort $(wildcard grade125/patches/*.patch))
+GRADE_HOOKS    := $(sort $(wildcard grade125/hooks/*.tcl))
 GRADE_CONFIG   := signoff/rlw_engine_125.toml
 GRADE_SIGNOFF  := signoff run $(GRADE_CONFIG) -j $(THREADS)
 GRADE_PERIOD   := 8.0
 
 GRADE_MAKE := $(MAKE) --no-print-directory RLW_BUILD=$(GRADE_BUILD) \
-  RLW_DESIGN_JSON=$(GRADE_SOURCE)/design.json RLW_BUILD_SETTINGS=$(GRADE_SETTINGS)
+  RLW_DESIGN_JSON=$(GRADE_SOURCE)/design.json RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) RLW_BUILD_HOOKS="$(GRADE_HOOKS)"
 
 .PHONY: grade-source grade-synth grade-place grade-125 bench-125 early-125 signoff-125 views-125 check-views-125 \
   check-pins-125 check-pins-125-bad check-pins-125-place
