@@ -283,11 +283,23 @@ if {$queue_clock_target ne ""} {
   foreach iterm $queue_pins {
     $iterm disconnect
   }
+  # The branch's root is a strong buffer beside the gate, as the region
+  # root is, since the gate cell cannot drive the wire to the macros (a
+  # root at the pins' centroid put the pins 0.4 ns after the flops on the
+  # global routes), and a buffer at each pair of macros drives its pins.
   set gate_out [[$block findInst u_clock_control.u_gate_queue.u_cell] findITerm GCLK]
   set branch   [new_net tree_queue_root_net]
-  lassign [centroid $queue_pins] x y
-  set branch_root [trunk_buffer tree_queue_root $tree_root_cell [$gate_out getNet] $branch $x $y]
-  build_tree $branch $queue_pins 2
+  lassign [$gate_out getAvgXY] found x y
+  set branch_root [trunk_buffer tree_queue_root $tree_root_cell [$gate_out getNet] $branch [expr {$x - 12 * $dbu}] $y]
+  set pair 0
+  foreach group [split_sinks $queue_pins 2] {
+    set output [new_net tree_queue_[incr pair]_net]
+    lassign [centroid $group] x y
+    trunk_buffer tree_queue_$pair $tree_root_cell $branch $output $x $y
+    foreach iterm $group {
+      $iterm connect $output
+    }
+  }
   set queue_branch [list [list [$branch_root findITerm A] $queue_pins $queue_clock_target]]
   puts [format "queue macro branch: %d pins, target %.3f ns" [llength $queue_pins] $queue_clock_target]
 }
