@@ -59,7 +59,9 @@ if {$queue_clock_target ne ""} {
   if {[llength $queue_pins] != 8} {
     error "[llength $queue_pins] queue macro clock pins below tree_queue_root, 8 expected"
   }
-  set queue_branch [list [list [$branch_root findITerm A] $queue_pins $queue_clock_target]]
+  if {$queue_route_target ne ""} {
+    set queue_branch [list [list [$branch_root findITerm A] $queue_pins $queue_route_target]]
+  }
 }
 balance_clock core_clk $core_roots $tree_route_latency route_pad global_route $queue_branch
 balance_clock pix_clk [list [[$block findBTerm pix_clk] getNet]] 1e9 route_pad global_route

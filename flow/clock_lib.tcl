@@ -365,8 +365,11 @@ proc balance_clock {clock roots ceiling prefix stage {extra {}}} {
     puts [format "balance %-8s round %2d  points %3d  target %.3f  earliest %.3f  latest %.3f  padded %3d" \
       $clock $round $common $target [tcl::mathfunc::min {*}$known] $latest $padded]
     foreach point [lrange $points $common end] mean [lrange $means $common end] aim [lrange $aims $common end] {
+      if {$mean ne ""} {
+        set mean [format %.3f $mean]
+      }
       puts [format "balance %-8s round %2d  point %s  target %.3f  mean %s" $clock $round \
-        [[[lindex $point 0] getInst] getName] $aim [expr {$mean eq "" ? "none" : [format %.3f $mean]}]]
+        [[[lindex $point 0] getInst] getName] $aim $mean]
     }
     incr padded_total $padded
     if {$padded == 0} {

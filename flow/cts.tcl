@@ -300,8 +300,10 @@ if {$queue_clock_target ne ""} {
       $iterm connect $output
     }
   }
-  set queue_branch [list [list [$branch_root findITerm A] $queue_pins $queue_clock_target]]
-  puts [format "queue macro branch: %d pins, target %.3f ns" [llength $queue_pins] $queue_clock_target]
+  if {$queue_tree_target ne ""} {
+    set queue_branch [list [list [$branch_root findITerm A] $queue_pins $queue_tree_target]]
+  }
+  puts "queue macro branch: [llength $queue_pins] pins, routed target $queue_clock_target ns, tree stage target '$queue_tree_target'"
 }
 
 # Register trees start at each region root, at the ungated tap and at the

@@ -25,13 +25,18 @@ set func_sdc        constraints/rlw_engine.func.sdc
 # build names a file of its own in RLW_BUILD_SETTINGS, which is sourced at
 # the end of this file and sets them again: the core clock's period and the
 # bound on crossings and reset ports (both read by the constraints), the
-# synthesis target, and the clock latency target of the queue macros' clock
-# pins (empty: they hang on the register trees like any flop), the limits
-# file and the build's own hook scripts.
+# synthesis target, the clock latency target of the queue macros' clock
+# pins once routed (empty: they hang on the register trees like any flop)
+# with the targets that the tree stage and the balance on global routes aim
+# at for them (empty: no pads at that stage), since the estimates of each
+# stage read the branch's long wires differently, the limits file and the
+# build's own hook scripts.
 set core_period_ns     8.695
 set crossing_bound_ns  8.6
 set abc_clock_ps       8695
 set queue_clock_target {}
+set queue_tree_target  {}
+set queue_route_target {}
 
 # The specification's limits of this build, which the floorplan check reads
 # for the outline.

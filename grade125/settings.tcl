@@ -16,10 +16,19 @@ set abc_clock_ps       8000
 
 # The eight queue macro clock pins are clocked early, on a branch of their
 # own, so that the read paths gain what the macros' 6.6 ns clock-to-output
-# time leaves short at 8.0 ns. The target lies above the skew floor of the
-# latest flop less 0.6 ns (about 1.95 ns); the capture registers keep the
-# register tree's latency, since they launch the lane search stage.
+# time leaves short at 8.0 ns. The routed target lies above the skew floor
+# of the latest flop less 0.6 ns (about 1.95 ns); the capture registers keep
+# the register tree's latency, since they launch the lane search stage.
 set queue_clock_target 2.05
+
+# The tree stage leaves the branch unpadded: padded there to 2.08 ns on
+# placement estimates, it read 2.31 ns on the global routes, level with the
+# flops (grade trial). The balance on global routes pads it to 2.27 ns,
+# since routed latencies came out about 0.22 ns below the global route
+# estimates at both ends of the 115 MHz grade's trees (run signoff-9: points
+# from 2.266 to 2.761 ns there, sinks from 2.038 to 2.553 ns routed).
+set queue_tree_target  {}
+set queue_route_target 2.27
 
 # The grade's limits, which hold the same outline.
 set limits_file        signoff/rlw_engine_125.limits.toml
