@@ -178,6 +178,17 @@ proc build_tree {net sinks {limit 8}} {
   while {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $capacity && $number < $limit} {
     set groups [split_sinks $sinks [incr number]]
   }
+
+  # Where the build asks for it (tree_split_groups), a group whose sinks lie
+  # on both sides of a gap is split there too, while the limit allows: a
+  # bisection that ends on one group leaves it spanning the gap, and its
+  # buffer then drives a wire round the SRAM strips.
+  if {$::tree_split_groups} {
+    set parts [concat {*}[lmap group $groups {split_at_gaps $group}]]
+    if {[llength $parts] <= $limit} {
+      set groups $parts
+    }
+  }
   foreach group $groups {
     set xs {}
     set ys {}
@@ -396,3 +407,6 @@ proc split_at_gaps {sinks} {
   }
   return [list $sinks]
 }
+
+# A build's own hook may replace these procedures after they are defined.
+run_hooks clock_lib

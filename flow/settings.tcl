@@ -44,7 +44,7 @@ set limits_file        signoff/rlw_engine.limits.toml
 
 # Scripts of a build's own, each named after the point of a stage that
 # sources it (RLW_BUILD_HOOKS, a list of files named POINT.tcl); none here.
-set hook_points {place_before_repair place_after_repair cts_after_repair grt_after_repair}
+set hook_points {place_before_repair place_after_repair clock_lib cts_after_repair grt_after_repair}
 set build_hooks [from_env RLW_BUILD_HOOKS ""]
 foreach file $build_hooks {
   if {![file exists $file] || [file rootname [file tail $file]] ni $hook_points} {
@@ -288,6 +288,10 @@ set tree_leaf_latency   2.2
 set tree_route_latency  2.3
 set tree_balance_window 0.05
 set tree_max_pads       12
+
+# A tree group that spans a gap wider than tree_split_gap is split at it
+# when this is 1; at 0, only groups that are divided further are.
+set tree_split_groups   0
 
 set cts_setup_margin    0.0
 set cts_hold_margin     0.05

@@ -23,12 +23,19 @@ set queue_clock_target 2.05
 
 # The tree stage leaves the branch unpadded: padded there to 2.08 ns on
 # placement estimates, it read 2.31 ns on the global routes, level with the
-# flops (grade trial). The balance on global routes pads it to 2.27 ns,
-# since routed latencies came out about 0.22 ns below the global route
-# estimates at both ends of the 115 MHz grade's trees (run signoff-9: points
-# from 2.266 to 2.761 ns there, sinks from 2.038 to 2.553 ns routed).
+# flops (grade trial). The balance on global routes pads it to 2.2 ns,
+# since the 115 MHz grade's queue macro pins came out 0.11 to 0.14 ns below
+# their global route estimates once routed (run signoff-9: 2.286 to 2.397 ns
+# there, 2.181 to 2.263 ns routed).
 set queue_tree_target  {}
-set queue_route_target 2.27
+set queue_route_target 2.2
+
+# With the queue macros off the queue region's register tree, one of its
+# groups held the capture registers of both queue channels, and its buffer
+# drove a wire round the strips: those registers read 2.83 ns on the global
+# routes against 2.24 to 2.43 ns for the rest (grade trial). Groups that
+# span a gap are split there.
+set tree_split_groups  1
 
 # The grade's limits, which hold the same outline.
 set limits_file        signoff/rlw_engine_125.limits.toml
