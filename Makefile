@@ -30,8 +30,17 @@ early: $(BUILD)/3_place.odb
 # ---------------------------------------------------------------- continuous integration
 # The -bad targets run a check on a damaged copy and pass only if it fails.
 # The base runs its bench; revision 2 runs its bench, coverage and mutants
-# on the patched copy.
-ci: bench eco-test place early check-floorplan check-floorplan-bad check-scan check-scan-bad check-four-state check-four-state-bad
+# on the patched copy; the 125 MHz grade runs its bench on its copy, the
+# early constraint check on its synthesized netlist and the floorplan check
+# with its settings. The targets run side by side: the flow through
+# placement at six threads beside three sign-off runs of three jobs each,
+# which fits the machine's 15 cores; the checks on the placed database
+# follow placement.
+CI_TARGETS := bench eco-test bench-125 early-125 place early check-floorplan check-floorplan-bad \
+  check-floorplan-125 check-scan check-scan-bad check-four-state check-four-state-bad
+
+ci:
+	$(MAKE) --no-print-directory -j 5 --output-sync=target THREADS=3 RLW_THREADS=6 $(CI_TARGETS)
 
 # ---------------------------------------------------------------- sign-off
 # The own checks run on the routed database and its netlist, and the

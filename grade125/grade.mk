@@ -20,7 +20,7 @@ GRADE_MAKE := $(MAKE) --no-print-directory RLW_BUILD=$(GRADE_BUILD) \
   RLW_DESIGN_JSON=$(GRADE_SOURCE)/design.json RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) RLW_BUILD_HOOKS="$(GRADE_HOOKS)"
 
 .PHONY: grade-source grade-synth grade-place grade-125 bench-125 early-125 signoff-125 views-125 check-views-125 \
-  check-pins-125 check-pins-125-bad check-pins-125-place
+  check-pins-125 check-pins-125-bad check-pins-125-place check-floorplan-125
 
 grade-source: $(GRADE_SOURCE)/design.json
 
@@ -57,8 +57,14 @@ grade-125: grade-source
 bench-125: grade-source
 	$(GRADE_SIGNOFF) --only lock,design,bench --out build/signoff/bench_125
 
-early-125: grade-place
-	$(GRADE_SIGNOFF) --early $(GRADE_BUILD)/3_place.odb --out build/signoff/early_125
+# The grade's constraints against its limits, on its synthesized netlist,
+# and the base's placed database against the grade's outline limits and
+# floorplan settings.
+early-125: grade-synth
+	$(GRADE_SIGNOFF) --early $(GRADE_BUILD)/1_synth.v --out build/signoff/early_125
+
+check-floorplan-125: $(RLW_BUILD)/3_place.odb
+	RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) $(OPENROAD) -log $(FLOW_LOGS)/check_floorplan_125.log scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------ pins and outline
 # The grade's die and pins must equal revision 2's, which keeps the base's
