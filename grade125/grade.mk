@@ -68,11 +68,14 @@ check-floorplan-125: $(RLW_BUILD)/3_place.odb
 
 # ------------------------------------------------------------------ pins and outline
 # The grade's die and pins must equal revision 2's, which keeps the base's
-# floorplan. The routed check compares the final DEFs, the placed one the
-# placed DEFs of the grade and the base. The -bad target moves one pin in a
+# floorplan. The routed check compares the final DEFs (PINS_REFERENCE names
+# revision 2's, for a grade built in a folder of its own), the placed one
+# the placed DEFs of the grade and the base. The -bad target moves one pin in a
 # copy of the grade's DEF and passes only if the comparison fails.
+PINS_REFERENCE ?= build/rlw_engine_eco/6_final.def
+
 check-pins-125:
-	python3 scripts/compare_pins.py build/rlw_engine_eco/6_final.def $(GRADE_BUILD)/6_final.def
+	python3 scripts/compare_pins.py $(PINS_REFERENCE) $(GRADE_BUILD)/6_final.def
 
 check-pins-125-place:
 	python3 scripts/compare_pins.py $(RLW_BUILD)/3_place.def $(GRADE_BUILD)/3_place.def
