@@ -22,6 +22,22 @@ def fail_input(text):
     sys.exit(1)
 
 
+def pins_section(lines):
+    """Yields (index, pin name, line) for each line of the PINS section."""
+    inside = False
+    current = None
+    for index, line in enumerate(lines):
+        if re.match(r"^PINS\s+\d+\s*;", line):
+            inside = True
+        elif line.startswith("END PINS"):
+            inside = False
+        elif inside:
+            found = ENTRY.match(line)
+            if found:
+                current = found.group(1)
+            yield index, current, line
+
+
 def read_def(path):
     try:
         with open(path) as handle:
@@ -30,28 +46,20 @@ def read_def(path):
         fail_input(f"{path} cannot be read: {error.strerror}")
     die = None
     units = None
-    pins = {}
-    order = []
-    inside = False
-    current = None
     for line in lines:
         if line.startswith("DIEAREA"):
             die = " ".join(line.split())
         elif line.startswith("UNITS DISTANCE MICRONS"):
             units = int(line.split()[3])
-        elif re.match(r"^PINS\s+\d+\s*;", line):
-            inside = True
-        elif line.startswith("END PINS"):
-            inside = False
-        elif inside:
-            found = ENTRY.match(line)
-            if found:
-                current = found.group(1)
-                order.append(current)
-                pins[current] = []
-            if current is None:
-                fail_input(f"{path}: unparsed line in PINS: {line.strip()}")
-            pins[current].append(" ".join(line.split()))
+    pins = {}
+    order = []
+    for _, current, line in pins_section(lines):
+        if current is None:
+            fail_input(f"{path}: unparsed line in PINS: {line.strip()}")
+        if current not in pins:
+            order.append(current)
+            pins[current] = []
+        pins[current].append(" ".join(line.split()))
     if die is None or units is None or not pins:
         fail_input(f"{path} has no DIEAREA, UNITS or PINS section")
     return die, units, pins, order
@@ -72,23 +80,13 @@ def side(entry, die):
 def move_pin(name, source, target):
     with open(source) as handle:
         lines = handle.read().splitlines()
-    inside = False
-    current = None
     moved = False
-    for index, line in enumerate(lines):
-        if re.match(r"^PINS\s+\d+\s*;", line):
-            inside = True
-        elif line.startswith("END PINS"):
-            inside = False
-        elif inside:
-            found = ENTRY.match(line)
-            if found:
-                current = found.group(1)
-            placed = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
-            if current == name and placed and not moved:
-                x = int(placed.group(2)) + 4800
-                lines[index] = line[:placed.start(2)] + str(x) + line[placed.end(2):]
-                moved = True
+    for index, current, line in pins_section(lines):
+        placed = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+        if current == name and placed and not moved:
+            x = int(placed.group(2)) + 4800
+            lines[index] = line[:placed.start(2)] + str(x) + line[placed.end(2):]
+            moved = True
     if not moved:
         sys.exit(f"compare_pins: pin {name} has no placement in {source}")
     with open(target, "w") as handle:
