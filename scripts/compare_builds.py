@@ -6,8 +6,8 @@
 #
 # Compares the synthesized netlist, the final netlist, DEF and GDS (by
 # default) of two build folders of the same design: text files byte for
-# byte, the GDS by KLayout's layout comparison, which ignores the time
-# stamps in the file's header. Run with $PYTHON_EXE, which has the klayout
+# byte, SPEF files but for the *DATE line, and the GDS by KLayout's layout
+# comparison, which ignores the time stamps in the file's header. Run with $PYTHON_EXE, which has the klayout
 # module. A file missing on either side fails.
 
 import filecmp
@@ -28,6 +28,14 @@ def same_gds(reference, candidate):
     return diff.compare(first, second, db.LayoutDiff.Silent)
 
 
+def same_spef(reference, candidate):
+    """Equal but for the *DATE line of the header."""
+    def body(path):
+        with open(path, "rb") as handle:
+            return [line for line in handle if not line.startswith(b"*DATE ")]
+    return body(reference) == body(candidate)
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit("usage: compare_builds.py REFERENCE_DIR CANDIDATE_DIR [FILE ...]")
@@ -45,6 +53,9 @@ def main():
         if name.endswith(".gds"):
             equal = same_gds(reference, candidate)
             how = "layouts"
+        elif name.endswith(".spef"):
+            equal = same_spef(reference, candidate)
+            how = "parasitics but the date line"
         else:
             equal = filecmp.cmp(reference, candidate, shallow=False)
             how = "bytes"
