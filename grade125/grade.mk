@@ -19,7 +19,7 @@ GRADE_PERIOD   := 8.0
 GRADE_MAKE := $(MAKE) --no-print-directory RLW_BUILD=$(GRADE_BUILD) \
   RLW_DESIGN_JSON=$(GRADE_SOURCE)/design.json RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) RLW_BUILD_HOOKS="$(GRADE_HOOKS)"
 
-.PHONY: grade-source grade-synth grade-place grade-125 bench-125 early-125 signoff-125 views-125 check-views-125 \
+.PHONY: grade-source grade-synth grade-place grade-125 bench-125 early-125 signoff-125 views-125 check-views-125 paths-125 \
   check-pins-125 check-pins-125-bad check-pins-125-place check-floorplan-125
 
 grade-source: $(GRADE_SOURCE)/design.json
@@ -103,3 +103,15 @@ views-125: grade-125
 
 check-views-125:
 	$(GRADE_MAKE) check-views
+
+# ------------------------------------------------------------------ read and lane paths
+# The worst queue read path and lane search path of the grade, and of
+# revision 2's database timed at the grade's period (before the early queue
+# macro clocks), each with its clock latencies (scripts/path_report.tcl).
+.PHONY: paths-125
+paths-125:
+	mkdir -p $(GRADE_BUILD)/logs
+	RLW_BUILD=$(GRADE_BUILD) RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) \
+	  $(OPENROAD) -log $(GRADE_BUILD)/logs/path_report.log scripts/path_report.tcl
+	RLW_BUILD=$(ECO_BUILD) RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) RLW_PATH_REPORT=$(GRADE_BUILD)/reports/eco_paths_at_8.txt \
+	  $(OPENROAD) -log $(GRADE_BUILD)/logs/path_report_eco.log scripts/path_report.tcl
