@@ -51,7 +51,36 @@ grade-place: grade-source
 	$(GRADE_MAKE) place
 
 grade-125: grade-source
-	$(GRADE_MAKE) finish
+	$(GRADE_MAKE) eco-repair
+	$(MAKE) --no-print-directory $(GRADE_FINAL)/6_final.gds
+
+# ------------------------------------------------------------------ repair rounds
+# The flow's ECO stage runs one round. On the grade's routed database the
+# extraction after it still held three electrical misses (run signoff-11:
+# one SRAM data input's slew, two FIFO SRAM outputs' load), so the grade
+# takes revision 2's repair stage (eco/repair.tcl), which runs rounds on
+# the routed database until nothing is left, on a copy of the ECO stage's
+# database in a folder of its own, where the flow's finish stage then
+# writes the grade's final database, DEF, GDS, netlists and SPEFs. The
+# rounds add no flop, so the scan order of placement stands.
+GRADE_FINAL     := $(GRADE_BUILD)/rounds
+GRADE_FINAL_ENV := RLW_BUILD=$(GRADE_FINAL) RLW_DESIGN_JSON=$(GRADE_SOURCE)/design.json \
+  RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) RLW_BUILD_HOOKS="$(GRADE_HOOKS)"
+GRADE_FINAL_MAKE := $(MAKE) --no-print-directory $(GRADE_FINAL_ENV) \
+  -o $(GRADE_FINAL)/6_final.odb -o $(GRADE_FINAL)/6_final.gds -o $(GRADE_FINAL)/6_final_slow.spef
+
+INPUTS_grade_rounds := eco/repair.tcl eco/eco_lib.tcl flow/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl \
+  flow/electrical.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_HOOKS) $(FLOW_SDC)
+INPUTS_grade_finish := flow/finish.tcl flow/corners.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_HOOKS) $(FLOW_SDC)
+
+$(GRADE_FINAL)/5_2_eco.odb: $(GRADE_BUILD)/5_2_eco.odb $(GRADE_STAMPS)/grade_rounds.sha256
+	mkdir -p $(GRADE_FINAL)/logs $(GRADE_FINAL)/reports
+	cp $(GRADE_BUILD)/5_2_eco.odb $(GRADE_FINAL)/eco_2_route.odb
+	cp $(GRADE_BUILD)/reports/scan_order.txt $(GRADE_FINAL)/reports/scan_order.txt
+	$(GRADE_FINAL_ENV) $(OPENROAD) -log $(GRADE_FINAL)/logs/eco_3_repair.log eco/repair.tcl
+
+$(GRADE_FINAL)/6_final.odb $(GRADE_FINAL)/6_final.gds $(GRADE_FINAL)/6_final_slow.spef &: $(GRADE_FINAL)/5_2_eco.odb $(GRADE_STAMPS)/grade_finish.sha256
+	$(GRADE_FINAL_ENV) $(OPENROAD) -log $(GRADE_FINAL)/logs/6_finish.log flow/finish.tcl
 
 # ------------------------------------------------------------------ function and early checks
 bench-125: grade-source
@@ -75,7 +104,7 @@ check-floorplan-125: $(RLW_BUILD)/3_place.odb
 PINS_REFERENCE ?= build/rlw_engine_eco/6_final.def
 
 check-pins-125:
-	python3 scripts/compare_pins.py $(PINS_REFERENCE) $(GRADE_BUILD)/6_final.def
+	python3 scripts/compare_pins.py $(PINS_REFERENCE) $(GRADE_FINAL)/6_final.def
 
 check-pins-125-place:
 	python3 scripts/compare_pins.py $(RLW_BUILD)/3_place.def $(GRADE_BUILD)/3_place.def
@@ -88,21 +117,25 @@ check-pins-125-bad:
 	grep -q '^FAIL  pin core_clk' $(GRADE_BUILD)/cases/moved_pin.log
 
 # ------------------------------------------------------------------ sign-off
-# The own checks of the base run on the grade's database through a make of
-# the grade's folder, then the pin comparison with revision 2, then the
+# The own checks of the base run on the grade's placed database (floorplan
+# and scan targets) and on its final database (the rest) through makes of
+# the grade's folders, then the pin comparison with revision 2, then the
 # sign-off run, which writes its figures to runs/signoff.csv.
+GRADE_FINAL_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS))
+
 signoff-125: grade-125
 	status=0; \
-	for check in $(OWN_CHECKS); do $(GRADE_MAKE) $$check || status=1; done; \
+	$(GRADE_MAKE) check-floorplan || status=1; \
+	for check in $(GRADE_FINAL_CHECKS); do $(GRADE_FINAL_MAKE) $$check || status=1; done; \
 	$(MAKE) --no-print-directory check-pins-125 check-pins-125-bad || status=1; \
 	$(GRADE_SIGNOFF) --record || status=1; \
 	exit $$status
 
 views-125: grade-125
-	$(GRADE_MAKE) views
+	$(GRADE_FINAL_MAKE) views
 
 check-views-125:
-	$(GRADE_MAKE) check-views
+	$(GRADE_FINAL_MAKE) check-views
 
 # ------------------------------------------------------------------ read and lane paths
 # The worst queue read path and lane search path of the grade, and of
@@ -111,7 +144,7 @@ check-views-125:
 .PHONY: paths-125
 paths-125:
 	mkdir -p $(GRADE_BUILD)/logs
-	RLW_BUILD=$(GRADE_BUILD) RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) \
+	RLW_BUILD=$(GRADE_FINAL) RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) \
 	  $(OPENROAD) -log $(GRADE_BUILD)/logs/path_report.log scripts/path_report.tcl
 	RLW_BUILD=$(ECO_BUILD) RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) RLW_PATH_REPORT=$(GRADE_BUILD)/reports/eco_paths_at_8.txt \
 	  $(OPENROAD) -log $(GRADE_BUILD)/logs/path_report_eco.log scripts/path_report.tcl

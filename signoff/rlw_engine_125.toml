@@ -22,7 +22,9 @@ name = "shift"
 sdc  = ["constraints/rlw_engine.shift.sdc"]
 vars = { RLW_CORE_PERIOD_NS = "8.0", RLW_CROSSING_NS = "7.9" }
 
+# The final database is written after the repair rounds, in a folder of
+# its own (grade125/grade.mk).
 [files]
 synth = "build/rlw_engine_125/1_synth.v"
-odb   = "build/rlw_engine_125/6_final.odb"
-gds   = "build/rlw_engine_125/6_final.gds"
+odb   = "build/rlw_engine_125/rounds/6_final.odb"
+gds   = "build/rlw_engine_125/rounds/6_final.gds"
