@@ -1,0 +1,100 @@
+# ==============================================================================
+# repair.tcl : repair rounds of the 125 MHz grade on its routed database
+# ==============================================================================
+
+# The rounds of revision 2's repair stage (eco/repair.tcl), with design
+# repair only in each round. The flow's ECO stage met setup and hold on the
+# grade (+0.064 and +0.033 ns on its extraction) and left one slew and two
+# load misses (run signoff-11). Revision 2's round, which also repairs hold
+# to a 0.05 ns margin, stopped in its second design repair with RSZ-0074 on
+# a net beside a new hold buffer; the 115 MHz grade's ECO stage met the same
+# error on a second round. A round here extracts the routed database in a
+# session of its own, stops when setup, hold, slew, load and fanout are all
+# clean, and otherwise repairs slew and load, legalizes only the changed
+# cells and routes again the touched nets and the trunk.
+
+source flow/settings.tcl
+set_thread_count $thread_count
+file mkdir $report_dir
+
+# ------------------------------------------------------------------ read
+source flow/corners.tcl
+source flow/route_setup.tcl
+source flow/electrical.tcl
+source flow/eco_lib.tcl
+source eco/eco_lib.tcl
+set database $build_dir/eco_2_route.odb
+read_stage $database {slow fast}
+route_layers
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+set rounds_limit 3
+
+proc limit_violations {check} {
+  set file $::report_dir/repair_check.txt
+  report_check_types $check -violators > $file
+  return [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $file]]]
+}
+
+proc violations {} {
+  return [list \
+    [expr {[sta::worst_slack_cmd max] < 0.0}] \
+    [expr {[sta::worst_slack_cmd min] < 0.0}] \
+    [limit_violations -max_slew] \
+    [limit_violations -max_capacitance] \
+    [limit_violations -max_fanout]]
+}
+
+# Design repair on the extraction, with estimates for the nets that it
+# makes, as the flow's ECO repair does (flow/eco_lib.tcl).
+proc design_repair {base} {
+  set clock_cells [get_cells {trunk_* region_root_* leaf_root_* tree_* route_pad_* pix_clk_root hclk_root}]
+  set_dont_touch $clock_cells
+  remove_fillers
+  set ::eco_places [instance_places]
+  set ::eco_pins   [net_pins]
+  set cells_before [llength [$::block getInsts]]
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_corner_spefs $base {slow fast}
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  legalize_changed $::eco_places
+  global_route -end_incremental
+  unset_dont_touch $clock_cells
+  puts "cells added by repair: [expr {[llength [$::block getInsts]] - $cells_before}]"
+}
+
+# ------------------------------------------------------------------ rounds
+set summary {}
+for {set round 1} {$round <= $rounds_limit} {incr round} {
+  set base $build_dir/repair_round$round
+  extract_apart $database $base
+  read_corner_spefs $base {slow fast}
+  set found [violations]
+  set line "[timing_line "round $round"]  slew, cap, fanout [lrange $found 2 end]"
+  puts $line
+  lappend summary $line
+  if {$found eq {0 0 0 0 0}} {
+    break
+  }
+  if {$round == $rounds_limit} {
+    lappend summary "round limit reached with violations left"
+    break
+  }
+
+  design_repair $base
+  set touched [touched_nets $eco_places $eco_pins]
+  lassign [route_again $touched $report_dir/repair_drc_$round.rpt] routed trunk
+  lappend summary [format "round %d: cells %d new, %d resized, %d moved; nets routed again %d (%d trunk); markers %d; route %.1f min" \
+    $round [dict get $cells_changed new] [dict get $cells_changed resized] [dict get $cells_changed moved] \
+    $routed $trunk $route_markers $route_minutes]
+  set database $build_dir/repair_round$round.odb
+  write_db $database
+}
+
+write_db $build_dir/5_2_eco.odb
+
+lappend summary [format "stage %.1f minutes" [expr {([clock seconds] - $stage_start) / 60.0}]]
+write_lines $report_dir/repair_rounds.txt $summary
+puts [join $summary \n]
