@@ -3,15 +3,16 @@
 # ==============================================================================
 
 # The rounds of revision 2's repair stage (eco/repair.tcl), with design
-# repair only in each round. The flow's ECO stage met setup and hold on the
+# repair and a buffer at each pin still over its limit in each round. The flow's ECO stage met setup and hold on the
 # grade (+0.064 and +0.033 ns on its extraction) and left one slew and two
 # load misses (run signoff-11). Revision 2's round, which also repairs hold
 # to a 0.05 ns margin, stopped in its second design repair with RSZ-0074 on
 # a net beside a new hold buffer; the 115 MHz grade's ECO stage met the same
 # error on a second round. A round here extracts the routed database in a
 # session of its own, stops when setup, hold, slew, load and fanout are all
-# clean, and otherwise repairs slew and load, legalizes only the changed
-# cells and routes again the touched nets and the trunk.
+# clean, and otherwise repairs slew and load, buffers the pins that design
+# repair leaves, legalizes only the changed cells and routes again the
+# touched nets and the trunk.
 
 source flow/settings.tcl
 set_thread_count $thread_count
@@ -59,11 +60,78 @@ proc design_repair {base} {
   estimate_parasitics -placement
   read_corner_spefs $base {slow fast}
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  read_corner_spefs $base {slow fast}
+  pin_buffers
   legalize_changed $::eco_places
   global_route -end_incremental
   unset_dont_touch $clock_cells
   puts "cells added by repair: [expr {[llength [$::block getInsts]] - $cells_before}]"
 }
+
+# Pins whose slew or load still breaks its limit on the extraction, read
+# from the timer's violator lists.
+proc violating_pins {} {
+  set pins {}
+  foreach check {-max_slew -max_capacitance} {
+    set file $::report_dir/repair_violators.txt
+    report_check_types $check -violators > $file
+    foreach line [split [exec cat $file] \n] {
+      if {[string match "*VIOLATED*" $line]} {
+        lappend pins [lindex [string trim $line] 0]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Design repair left SRAM pins alone in run signoff-12's first try: one
+# SRAM data input's slew and two FIFO SRAM outputs' load stayed, with no
+# cell changed. Each such pin gets a buffer beside it: an input pin is fed
+# from a buffer at the pin, and an output pin drives only a buffer at the
+# pin, which takes over its loads.
+proc pin_buffers {} {
+  set count 0
+  foreach name [violating_pins] {
+    set name [string map {\\ ""} $name]
+    set slash [string last / $name]
+    set inst  [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      puts "pin buffer: $name left, no instance"
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "pin buffer: $name left, no connected pin"
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [sta_pin $other]
+        }
+      }
+      set net_args [list -net [sta_net $net]]
+    } else {
+      set loads [list [sta_pin $iterm]]
+      set net_args {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    set buffer_name pin_buffer_[incr ::pin_buffer_count]
+    if {[catch {insert_buffer -buffer_cell $::detour_buffer_cell {*}$net_args -load_pins $loads \
+          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net} message]} {
+      puts "pin buffer: $name left: $message"
+      continue
+    }
+    puts "pin buffer: $buffer_name at $name, [llength $loads] loads"
+    incr count
+  }
+  return $count
+}
+set pin_buffer_count 0
+set dbu [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------ rounds
 set summary {}
