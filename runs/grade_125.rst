@@ -120,3 +120,131 @@ queue macro pins 2.125 to 2.252 ns, capture registers 2.250 to 2.376 ns;
 root-to-gate 0.928 ns for the queue gate. The same flow then ran from
 synthesis in the grade's folder and was stopped at global route, to start
 the grade's sign-off run from an empty folder at one commit instead.
+
+3 Both releases made again (runs sdc-recheck and signoff-10)
+=============================================================
+
+After the configuration change (commit 2f8153d), the sdc, timing and
+crossings groups of both released configurations ran on run signoff-9's
+databases (``signoff run ... --only sdc,timing,crossings``): run
+sdc-recheck-base gave setup +0.62966 ns, hold +0.041157 ns, 28,120 timed
+endpoints, 27 exceptions over 910 endpoints and a longest bound of 8.6 ns,
+and run sdc-recheck-eco +0.62966 ns, +0.05138 ns, 28,138, 27 over 936 and
+8.6 ns, each equal to run signoff-9's recorded figures; every group passed
+(9 of 9 each). The synthesized netlist of the base at commit 2f8153d was
+also equal to run signoff-9's, byte for byte.
+
+Run signoff-10 then made both released builds from an empty build folder
+at commit dc91ba2, at eight threads, as run signoff-9 did: ``make finish``,
+then ``make signoff`` beside ``make signoff-eco``. The base stages took 95
+minutes (23:16 to 00:52) and the base sign-off ended at 02:03, **SIGNOFF
+PASS rlw_engine: 29 passed**, every own check passing, with
+``runs/signoff.csv``'s base rows equal to run signoff-9's. Revision 2's ECO
+ran its two repair rounds as before (37 cells in round 1, then clean),
+and its sign-off ended at 03:05, **SIGNOFF PASS rlw_engine_eco: 30
+passed**, with the ``[frozen]`` table check and its failing case, the
+floorplan check, the scan shift through every chain, the clock and trunk
+reports with their failing cases and the four-state check all passing, and
+``runs/signoff.csv``'s revision 2 rows equal to run signoff-9's (cells moved
+0, added 343, removed 173, nets rerouted 860, setup +0.62966 ns, hold
++0.05138 ns). The machine carried the grade's run beside it, so its times
+are no benchmark.
+
+``scripts/compare_builds.py`` (``$PYTHON_EXE``) compared the two runs'
+folders: base and revision 2 each have the same synthesized and final
+netlists (with and without supplies), DEF, GDS (KLayout's layout
+comparison) and SPEFs of all three corners but for their date line;
+revision 2's cone list (``eco_patch.json``) is equal too. Both releases are
+therefore the databases of runs signoff-6 and signoff-9, made at one
+commit, which closes the open item of run signoff-9's two commits.
+Revision 2's source stamp (``build/rlw_engine_eco/stamps/source.sha256``)
+lists the same contents as in run signoff-9 (case G2).
+
+4 The grade from an empty folder (run signoff-11)
+=================================================
+
+Run signoff-11 is ``make signoff-125`` at commit 6b7aece from an empty build
+folder (``build`` a link to an empty folder), six threads for the stages
+and four jobs for the sign-off, beside run signoff-10 at eight threads, so
+its times are no benchmark. Its stages, and those of grade-t4, have the
+same inputs as at commit dc91ba2.
+
+============== ======= ====================================================================
+Stage          Ended   Figures
+============== ======= ====================================================================
+synthesis      23:31   46,307 cells, 1,540,815 um2, ``abc -D 8000``
+placement      23:36   setup +0.247 ns (ideal clocks), 57.4%
+clock tree     23:42   queue macro branch unpadded; flops padded towards 2.2 ns
+balance        23:45   branch padded five times to 2.181 ns on the global routes
+global route   01:10   setup -0.350 ns before repair, +0.004 ns after; hold +0.050 ns;
+                       no overflow; 0 slew, load and fanout violations
+detailed route 02:01   0 violations after the 4th pass; one antenna round
+ECO            02:16   setup +0.065 ns before, +0.064 ns after; hold -0.033 ns before,
+                       +0.033 ns after; 104 cells new, 1 resized, 240 nets routed again
+finish         02:19   final database, DEF, GDS, netlists and SPEFs
+============== ======= ====================================================================
+
+Every own check passed on its database: floorplan and scan targets, scan
+shift through the eight chains (816 flops the longest), the clock report
+and the trunk report at 8.0 ns with their failing cases, the four-state
+reset check and the pin comparison with revision 2's DEF (247 pins and the
+die equal; the copy with ``core_clk`` moved by 4.8 um fails). The clock
+report at the slow corner: core insertion 2.458 ns and skew 0.464 ns (1.994
+to 2.458 ns, SRAM pins included), queue macro pins 2.019 to 2.082 ns
+against the 2.05 ns target, capture registers 2.107 to 2.247 ns, pix_clk
+1.417 and 0.169 ns, hclk 0.855 and 0.112 ns, gated flops 92.4%;
+root-to-gate 0.853, 0.920, 0.880 and 0.888 ns, enable setup 5.590, 5.230,
+5.586 and 5.267 ns against budgets of 6.139, 6.113, 6.155 and 6.084 ns,
+enable hold at the fast corner 0.632, 0.734, 0.630 and 0.706 ns.
+
+The sign-off with ``--record`` failed one group: electrical, 15 of 19
+items, while slack passed 36 of 36:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_row_queue.u_queue0_high.u_macro/A_DIN[23] 0.619 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_pixel_fifo.u_fifo_low.u_macro/B_DOUT[15] 68.49 fF (at most 64),
+         u_pixel_fifo.u_fifo_low.u_macro/B_DOUT[16] 65.29 fF (at most 64)
+
+and the same two items in the shift mode. The flow's ECO stage runs one
+round (an open item of the 115 MHz grade, which met every limit in one),
+and the grade's round left these three pins, which its own extraction
+after the route showed too. Fix (commit 02db936): the grade takes revision
+2's repair stage, ``eco/repair.tcl``, which extracts the routed database in
+a session of its own, stops when setup, hold, slew, load and fanout are all
+clean, and otherwise repairs and routes again only the touched nets and the
+trunk, for up to three rounds. It runs on a copy of the ECO stage's
+database in ``build/rlw_engine_125/rounds``, where the flow's finish stage
+writes the final files; its first round counted the same three pins (slew
+1, load 2). Revision 2's own files and stages are unchanged by this.
+
+5 Repair rounds (run signoff-12)
+================================
+
+Run signoff-12 is ``make signoff-125`` in run signoff-11's build folder,
+whose stages through the flow's ECO stage were up to date by content, so
+that only the new rounds, the finish stage, the own checks and the sign-off
+run again.
+
+At commit 02db936 (run rounds-a) the grade took revision 2's repair stage. Its first
+round counted the three misses (slew 1, load 2) and stopped in its second
+design repair, after six hold buffers for a 0.05 ns margin:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_44962_/Y' and net '_21921_' at grid (1832400, 406800): found route to 1 pins, expected 2
+
+the error that stopped the 115 MHz grade's trial of a second ECO round.
+At commit 8b4cf20 (run rounds-b) the rounds ran design repair only: it reported 8 slew
+and 14 load violations with the 20% margins and 22 nets repaired, but
+changed no cell, and the three pins stayed. Both were stopped. At commit
+bf1d36f each round adds, after design repair, a buffer (``sg13g2_buf_4``)
+beside each pin that the extraction still shows over its limit: an output
+pin drives only the buffer, which takes its loads, and an input pin is fed
+from it. Its first round placed three:
+
+::
+
+    pin buffer: pin_buffer_1 at u_pixel_fifo.u_fifo_low.u_macro/B_DOUT[15], 1 loads
+    pin buffer: pin_buffer_2 at u_pixel_fifo.u_fifo_low.u_macro/B_DOUT[16], 1 loads
+    pin buffer: pin_buffer_3 at u_row_queue.u_queue0_high.u_macro/A_DIN[23], 1 loads

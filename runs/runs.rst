@@ -26,6 +26,14 @@ incremental ECO on run signoff-5's routed database; eco-stash was stopped
 by hand at 76 router markers and eco-keep-r2 stopped with RSZ-0074.
 Runs signoff-6 and signoff-7 started from run signoff-5's build folder,
 with every stage before the ECO up to date by content.
+Runs grade-t1 to grade-t4 are trials of the 125 MHz grade, timed at
+8.0 ns with 0.24 ns uncertainty; each was stopped at global route (grade-t4
+ran its tree and balance stages by hand in a scratch folder). Runs
+sdc-recheck-base and sdc-recheck-eco ran only the sdc, timing and crossings
+groups on run signoff-9's databases after the configuration change.
+Runs rounds-a and rounds-b were stopped trials of the grade's repair
+rounds in run signoff-11's build folder; run ci-1 is ``.ci/run`` in a fresh
+checkout beside runs signoff-10 and signoff-11.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -80,4 +88,20 @@ signoff-8             ed97717   sign-off     +0.630     0.000      +0.041    0  
 eco-dev               cb51591   ECO rev. 2   +0.630     0.000      +0.052    0          0     .            eco_rev2
 signoff-9             87f4e49   sign-off     +0.630     0.000      +0.041    0          0     746,816      eco_rev2 (section 8)
 signoff-9             02afa39   ECO rev. 2   +0.630     0.000      +0.051    0          0     748,578      eco_rev2 (section 8)
+ci-1                  b4264a4   placement    .          .          .         .          .     .            README (test command)
+sdc-recheck-base      2f8153d   sign-off     +0.630     .          +0.041    .          .     .            grade_125 (section 3)
+sdc-recheck-eco       2f8153d   sign-off     +0.630     .          +0.051    .          .     .            grade_125 (section 3)
+grade-t1              1d80601   placement    +0.247     0.000      .         .          .     692,145      grade_125 (section 2)
+grade-t1              1d80601   clock tree   +0.137     0.000      -0.061    .          .     .            grade_125 (section 2)
+grade-t2              0d3e798   clock tree   +0.137     0.000      -0.061    .          .     .            grade_125 (section 2)
+grade-t3              6a701f2   balance      .          .          .         .          .     .            grade_125 (section 2)
+grade-t4              dc91ba2   balance      .          .          .         .          .     .            grade_125 (section 2)
+signoff-10            dc91ba2   sign-off     +0.630     0.000      +0.041    0          0     746,816      grade_125 (section 3)
+signoff-10            dc91ba2   ECO rev. 2   +0.630     0.000      +0.051    0          0     748,578      grade_125 (section 3)
+signoff-11            6b7aece   global route +0.004     0.000      +0.050    0          .     .            grade_125 (section 4)
+signoff-11            6b7aece   ECO          +0.064     0.000      +0.033    0          0     .            grade_125 (section 4)
+signoff-11            6b7aece   sign-off     +0.064     0.000      +0.033    0          0     742,532      grade_125 (section 4)
+rounds-a              02db936   rounds       -          -          -         .          -     .            grade_125 (section 5)
+rounds-b              8b4cf20   rounds       -          -          -         .          -     .            grade_125 (section 5)
+signoff-12            bf1d36f   rounds       .          .          .         .          .     .            grade_125 (section 5)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -17,17 +17,54 @@ The picture is the routed design of run signoff-6, drawn by
 
 ## Status
 
-Two revisions stand in this repository. Revision 1 is the frozen design
-(`rtl/`, `tb/`, the flow), released as 1.1. Revision 2 is a functional ECO
-on revision 1's signed-off database: its RTL and bench changes are patches
-in `eco/` that make applies to a copy, `make eco` patches the routed
-database, and `signoff/rlw_engine_eco.toml` signs it off with the same
-limits, a `[frozen]` table and its own goals.
+Two revisions and two speed grades stand in this repository. Revision 1 is
+the frozen design (`rtl/`, `tb/`, the flow), released as 1.1. Revision 2 is
+a functional ECO on revision 1's signed-off database: its RTL and bench
+changes are patches in `eco/` that make applies to a copy, `make eco`
+patches the routed database, and `signoff/rlw_engine_eco.toml` signs it off
+with the same limits, a `[frozen]` table and its own goals. The 125 MHz
+grade is revision 2's RTL implemented a second time with `core_clk` at
+8.0 ns by the same flow, with its build settings in `grade125/`
+(`make signoff-125`, `signoff/rlw_engine_125.toml`).
 
-| revision | release | change | state |
-|---|---|---|---|
-| 1 | 1.1 (tag v1.1) | first release | signed off (runs signoff-6, signoff-8) |
-| 2 | 1.2 (tag v1.2) | UNDERRUN_COUNT reads 65,535 once the count wraps; ID 7:0 = 0x02 | signed off (run signoff-9, `--release` passed) |
+| build | revision | core_clk | release (commit) | configuration | state |
+|---|---|---|---|---|---|
+| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.1 (ed97717) | `signoff/rlw_engine.toml` | signed off (runs signoff-6, signoff-8, signoff-10) |
+| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.2 (77443cd) | `signoff/rlw_engine_eco.toml` | signed off (runs signoff-9, signoff-10) |
+| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.3 (not yet) | `signoff/rlw_engine_125.toml` | not signed off at this landing: run signoff-11 (empty folder, commit 6b7aece) SIGNOFF FAIL on electrical alone (one slew, two load pins); run signoff-12 with the repair rounds runs at this landing |
+
+**The 125 MHz grade closes timing but is not signed off at this
+landing.** Run signoff-11 made it from an empty build folder at commit
+6b7aece: setup +0.064 ns (the queue read path, func, slow) and hold
++0.033 ns (fast) at 8.0 ns, every own check passing, the pins and die equal
+to revision 2's, and 28 sign-off groups passing; `signoff run
+signoff/rlw_engine_125.toml --record` ended **SIGNOFF FAIL**, on
+electrical alone: one SRAM data input's slew (0.619 ns against 0.595 ns)
+and two FIFO SRAM outputs' load (68.5 and 65.3 fF against 64 fF), which
+the flow's single ECO round left. The three items stand in
+`signoff/pending`. The grade now takes repair rounds on its routed
+database (`grade125/repair.tcl`: design repair, and a buffer beside each
+SRAM pin still over its limit), and run signoff-12 (commit bf1d36f) runs
+them on run signoff-11's stages at this landing.
+
+**Both earlier releases made again at one commit (run signoff-10).** The
+period, the crossing bound, the synthesis target and the queue macro
+branch became settings of each build (defaults unchanged), and the mode
+tables moved into each configuration with the period and the bound as
+mode `vars`. Those files are inputs of every base stage and of revision
+2's ECO stages, so run signoff-10 made both released builds from an empty
+build folder at commit dc91ba2, eight threads: the base stages in 95
+minutes, the base sign-off **SIGNOFF PASS rlw_engine: 29 passed** and the
+revision 2 sign-off **SIGNOFF PASS rlw_engine_eco: 30 passed**, every own
+check passing on both databases. `scripts/compare_builds.py` found both
+builds' synthesized and final netlists, DEF, GDS (KLayout's comparison) and
+SPEFs (but for their date line) equal to run signoff-9's, and revision 2's
+cone list too; both recorded figure sets in `runs/signoff.csv` are
+unchanged. Before it, runs sdc-recheck-base and sdc-recheck-eco ran the
+sdc, timing and crossings groups of both configurations on run signoff-9's
+databases after the configuration change, with run signoff-9's figures
+(runs/grade_125.rst, section 3). This closes the open item of run
+signoff-9's two commits.
 
 **Revision 1 is signed off.** Run signoff-8 (runs/signoff_8.rst) is `make
 signoff` at eight threads from an empty build folder at commit ed97717
@@ -108,6 +145,13 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
   trunk with no marker, a single-width trunk); runs/eco_stage.rst.
 - Trunk report and enable budget, integration notes, hand-off views and
   their check.
+- Both released builds made again from an empty build folder at one
+  commit (run signoff-10, commit dc91ba2), equal to run signoff-9's
+  netlists, DEF, GDS and SPEFs; this closes run signoff-9's two commits.
+- The 125 MHz grade closed in the implementation, without an RTL patch
+  (runs/grade_125.rst).
+- CI runs its targets side by side and checks the grade (bench, early
+  constraints, floorplan settings).
 
 ### Open
 - The base's ECO stage runs one round. A second round, tried on a trial
@@ -115,11 +159,19 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
   limit in run signoff-6. Revision 2's repair stage runs rounds until
   nothing is left (two in run signoff-9), each after an extraction in a
   session of its own.
-- CI took 52 minutes at this landing, beside three layout runs on the same
-  machine (32 minutes before revision 2), against an aim of about 20.
-- Run signoff-9's base and ECO stages ran at two commits (87f4e49 and
-  02afa39) that differ only outside the base stages' inputs, rather than
-  at one commit.
+- The 125 MHz grade's sign-off: electrical, one slew and two load pins
+  (run signoff-11), in `signoff/pending`; run signoff-12 with the repair
+  rounds was running at this landing.
+- The grade's hand-off views (`make views-125`) are not yet written from a
+  signed-off database.
+- CI passed in 21 minutes beside two layout runs (run ci-1); it has not yet
+  been timed alone.
+- The grade's repair rounds (`grade125/repair.tcl`) repeat the shape of
+  revision 2's rounds in `eco/repair.tcl`, which is an input of release
+  1.2's ECO stages and was left unchanged.
+- The flow's tree builder splits a group at a strip only where a build sets
+  `tree_split_groups`; the 115 MHz builds keep the old split, which was
+  left so that both releases stay equal to run signoff-9's.
 - Revision 2 weaknesses: the cone script's handling of a changed clock gate
   enable (case E1) is written but no run has exercised it, since this
   change alters no enable; the random vectors of its cross-check hit none
@@ -189,21 +241,92 @@ figures under `rlw_engine_eco`.
 | hand-off views of revision 2 | within 2% of the period | 6 Liberty views within 0.002 ns, `VIEWS PASS` | signoff-9 | met |
 | ECO stage time at eight threads | reported | patch route 22.5 min, repair 21.6 min (two rounds) | signoff-9 | . |
 
+## Speed grade 125
+
+The 125 MHz grade is revision 2's RTL built again by the flow with
+`core_clk` at 8.0 ns (runs/grade_125.rst). `make signoff-125` copies the
+source, applies `eco/*.patch` (and `grade125/patches/*.patch`, of which
+there are none), sets the copy's `core_clk` period to 8.0 ns, and runs every
+stage into `build/rlw_engine_125` with `grade125/settings.tcl` as the
+build's settings: the SDC period, crossing bound and synthesis target at
+8.0 ns, the eight queue macro clock pins on a branch of their own from the
+queue gate with a routed target of 2.05 ns, and tree groups split at the
+SRAM strips. It then runs the own checks on the grade's database, compares
+its pins and die with revision 2's DEF (`make check-pins-125`, which fails
+on a copy with one pin moved) and runs `signoff run
+signoff/rlw_engine_125.toml --record`. `make views-125` and
+`make check-views-125` write and check its hand-off views, and
+`make paths-125` reports the queue read path and the lane search path of
+the grade and of revision 2's database timed at 8.0 ns.
+
+No RTL change was needed: the read path, which the queue macros'
+clock-to-output time sets, gained from the early macro clocks, and the lane
+search path from synthesis and repair at 8.0 ns.
+
+| path (slow corner, routed) | revision 2 timed at 8.0 ns (run signoff-9's database) | 125 MHz grade (run signoff-11) |
+|---|---|---|
+| queue read, macro to capture register | -0.044 ns; macro clock 2.260 ns, capture clock 1.989 ns (early) | +0.064 ns; macro clock 2.082 ns, capture clock 1.957 ns (early) |
+| lane search, capture register to first lane stage | -0.020 ns; launch 2.157 ns, capture 1.858 ns (early) | +0.318 ns; launch 2.113 ns, capture 2.010 ns (early) |
+
+The table gives the grade's targets, every one measured on the grade's
+final database of run signoff-11 (from an empty build folder at commit
+6b7aece, six threads) unless the row names another run;
+`runs/signoff.csv` holds its recorded figures under `rlw_engine_125`.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| core_clk period | 8.0 ns, 0.24 ns setup uncertainty | SDCs, synthesis (`abc -D 8000`) and design description at 8.0 ns; sdc group 24 of 24 | signoff-11, early-125 | met |
+| sign-off setup, both modes, every corner | 0 | +0.064 ns (func, slow: the queue read path); shift +6.082 ns | signoff-11 | met |
+| sign-off hold, both modes, every corner | 0 | +0.033 ns (fast) | signoff-11 | met |
+| flow against sign-off timing | setup within 25 ps | ECO stage +0.064 and +0.033 ns, sign-off +0.064 and +0.033 ns | signoff-11 | met |
+| sustained throughput at 8.0 ns | at most 512 core cycles per full row | 512 | signoff-11, bench-125 | met |
+| pixel FIFO underruns, sustained workload at 8.0 ns | 0 | 0 | signoff-11, bench-125 | met |
+| bench, coverage, mutants (grade's copy) | pass; 90%; 85% and 70% | 17 of 17 items; 100% lines and branches; 93.3% and 95.0% | signoff-11 | met |
+| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.458, pix 1.417, hclk 0.855 ns | signoff-11 | met |
+| skew, each domain, SRAM pins included | at most 0.6 ns | core 0.464 (1.994 to 2.458), pix 0.169, hclk 0.112 ns | signoff-11 | met |
+| queue macro clock pins (G4) | about 2.05 ns, capture registers held | 2.019 to 2.082 ns; capture registers 2.107 to 2.247 ns (2.145 to 2.269 in revision 2) | signoff-11 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.853, 0.920, 0.880, 0.888 ns | signoff-11 | met |
+| enable setup at 8.0 ns, slow; enable hold, fast | at least 0 | 5.590, 5.230, 5.586, 5.267 ns (budgets 6.139, 6.113, 6.155, 6.084); 0.632, 0.734, 0.630, 0.706 ns | signoff-11 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-11 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.151 ns at most, 124.0 ps | signoff-11 | met |
+| electrical (slew, load, fanout) | sign-off group | 15 of 19: one SRAM input's slew 0.619 ns (at most 0.595), two FIFO SRAM outputs' load 68.5 and 65.3 fF (at most 64), in both modes | signoff-11 | open (pending; run signoff-12) |
+| static IR drop | at most 3% per rail | 0.159% (1.91 mV) | signoff-11 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-11 | met, density for the chip |
+| antenna, structure, crossings, equivalence, gate simulation, routing, grid, macros | sign-off groups | pass | signoff-11 | met |
+| pins, pin order, sides, die equal to revision 2's | equal | 247 pins and the die equal (`make check-pins-125`; the moved-pin copy fails) | signoff-11 | met |
+| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass; 8 chains, longest 816 flops | signoff-11 | met |
+| standard cells | limit 62,000 | 37,075 without buffers and ties; 47,867 placed | signoff-11 | met |
+| outline, utilization | die at most 2,782,434 um2, aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996; 59.2% | signoff-11 | met |
+| power | reported | 24.12 mW at typical on the workload run | signoff-11 | . |
+| hand-off views of the grade | within 2% of the period | not yet written | . | open |
+
 ## Release
 
-Release 1.1 (tag v1.1) goes out from the final database of run signoff-6;
-run signoff-8 made the same database from an empty build folder at its
-commit. `signoff run signoff/rlw_engine.toml --release` on run signoff-6's
-database ended SIGNOFF PASS, 30 groups passed (runs/signoff_6.rst).
-Release 1.0 (tag v1.0, run signoff-2) was not signed off: electrical was
-open.
+Each release is named by its commit, so that it is found from the history
+alone; the tags name the same commits where the checkout has them.
 
-Release 1.2 (tag v1.2) is revision 2, from the revision 2 database of run
-signoff-9 (ECO stages at commit 02afa39, on the base that the same run
-built from an empty folder). `signoff run signoff/rlw_engine_eco.toml
---release` on that database ended **SIGNOFF PASS rlw_engine_eco: 31
-passed** (record 18 of 18; rebuilt, levels and faults not applicable). The
-tag is on the commit that carries this README and run signoff-9's record.
+| release | commit | tag | content | state |
+|---|---|---|---|---|
+| 1.0 | 111a715 | v1.0 | revision 1, run signoff-2 | not signed off: electrical was open |
+| 1.1 | ed97717 | v1.1 | revision 1, run signoff-6 | signed off; `--release` SIGNOFF PASS, 30 groups |
+| 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
+| 1.3 | not yet made | . | revision 2 at 115 MHz and the 125 MHz grade, runs signoff-10 and signoff-11 | not released at this landing: the grade's sign-off is open |
+
+Release 1.1 goes out from the final database of run signoff-6; run
+signoff-8 made the same database from an empty build folder at commit
+ed97717, and run signoff-10 at commit dc91ba2. `signoff run
+signoff/rlw_engine.toml --release` on run signoff-6's database ended
+SIGNOFF PASS, 30 groups passed (runs/signoff_6.rst). Release 1.0 was not
+signed off: electrical was open.
+
+Release 1.2 is revision 2, from the revision 2 database of run signoff-9.
+`signoff run signoff/rlw_engine_eco.toml --release` on that database ended
+**SIGNOFF PASS rlw_engine_eco: 31 passed** (record 18 of 18; rebuilt,
+levels and faults not applicable).
+
+Release 1.3 is not made at this landing: both earlier releases are made
+again at one commit (run signoff-10), and the 125 MHz grade's sign-off is
+open on three electrical items until run signoff-12 ends.
 
 ## Documents
 
@@ -221,6 +344,8 @@ tag is on the commit that carries this README and run signoff-9's record.
 | runs/eco_rev2.rst | revision 2 as a functional ECO: cones, patch, routing, repair rounds, failures |
 | runs/signoff_8.rst | release 1.1 from an empty build folder |
 | eco/ | revision 2: RTL and bench patches, cone comparison, ECO stage scripts, make rules |
+| runs/grade_125.rst | the 125 MHz grade: build settings, trials, both releases made again, the grade's sign-off |
+| grade125/ | the 125 MHz grade: build settings, make rules, design description setter, patch folder (empty) |
 | runs/signoff.csv | figures of each recorded sign-off run (written by `signoff run --record`) |
 
 ## Tools
@@ -234,20 +359,35 @@ kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Test command
 
-`.ci/run` installs what it needs and runs `make ci`, which is:
+`.ci/run` installs what it needs and runs `make ci`, which runs these
+targets side by side (`make -j 5`): the flow through placement at six
+threads beside three sign-off runs of three jobs each, which fits the
+machine's 15 cores, and the checks on the placed database once placement
+is done:
 
-1. `signoff run signoff/rlw_engine.toml --only lock,design,bench` (`make bench`)
-   and `signoff run signoff/rlw_engine_eco.toml --only lock,design,bench,coverage,mutants`
-   on the patched copy of revision 2 (`make eco-test`)
+1. `signoff run signoff/rlw_engine.toml --only lock,design,bench` (`make bench`),
+   `signoff run signoff/rlw_engine_eco.toml --only lock,design,bench,coverage,mutants`
+   on the patched copy of revision 2 (`make eco-test`), and
+   `signoff run signoff/rlw_engine_125.toml --only lock,design,bench` on
+   the 125 MHz grade's copy with core_clk at 8.0 ns (`make bench-125`)
 2. the flow through placement (`make place`: synthesis, floorplan, grid,
    scan, placement), which stops on an illegal or overlapping macro, a port
    without a side or an unconnected supply pin
 3. `signoff run signoff/rlw_engine.toml --early build/rlw_engine/3_place.odb`,
    which fails on an unconstrained endpoint or a constraint that matches
-   nothing
+   nothing, and `signoff run signoff/rlw_engine_125.toml --early` on the
+   grade's synthesized netlist (`make early-125`), which holds the grade's
+   constraints to its limits at 8.0 ns
 4. the floorplan and scan target check and the scan shift simulation on the
    placed database, and the four-state reset check on the synthesized
-   netlist, each also run on a damaged copy that it must fail
+   netlist, each also run on a damaged copy that it must fail, and the
+   floorplan check with the grade's settings and outline limits
+   (`make check-floorplan-125`)
+
+CI passed in 21 minutes at commit b4264a4 (run ci-1: `.ci/run` in a
+fresh checkout with an empty build folder, at nice 10 beside run
+signoff-10's revision 2 sign-off and run signoff-11's stages). It has not
+yet been timed alone on the machine.
 
 `make signoff` runs every stage to GDS (synthesis, floorplan, grid,
 placement with scan, clock trees, tree balance on global routes, global
