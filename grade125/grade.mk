@@ -121,7 +121,7 @@ check-pins-125-bad:
 # and scan targets) and on its final database (the rest) through makes of
 # the grade's folders, then the pin comparison with revision 2, then the
 # sign-off run, which writes its figures to runs/signoff.csv.
-GRADE_FINAL_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS))
+GRADE_FINAL_CHECKS = $(filter-out check-floorplan,$(OWN_CHECKS))
 
 signoff-125: grade-125
 	status=0; \
