@@ -125,7 +125,8 @@ grade, by reading only, each shown by a failing case against the budgets
 at 8.0 ns. The table gives each case, its severity, the fix and the test or
 run that covers it. Run signoff-10 made both released builds from an empty
 folder at commit dc91ba2; run signoff-11 made the grade from an empty
-folder at commit 6b7aece; runs sdc-recheck-base and sdc-recheck-eco ran the
+folder at commit 6b7aece, and run signoff-12 ran its repair rounds and
+sign-off in that folder at commit bf1d36f; runs sdc-recheck-base and sdc-recheck-eco ran the
 sdc, timing and crossings groups of both released configurations on run
 signoff-9's databases after the configuration change (runs/grade_125.rst).
 
@@ -136,12 +137,12 @@ G1   The synthesis target and the SDC's period are fixed in   medium   The perio
      the flow, and the balance step puts the queue macro               the queue macro branch's targets are settings of each build  (``abc -D 8000``), early-125
      clock pins at the flops' latency: the grade would be              (``flow/settings.tcl``, defaults unchanged; the grade's      and the sdc group at 8.0 ns,
      mapped for 8.695 ns and its read paths would miss by              ``grade125/settings.tcl``). With them off, both released     the clock report of run
-     about 0.04 ns                                                     builds come out equal to run signoff-9's                     signoff-11, run signoff-10
+     about 0.04 ns                                                     builds come out equal to run signoff-9's                     signoff-12, run signoff-10
 G2   An RTL timing fix in ``eco/`` would be applied to        medium   No RTL patch: the grade closed in the implementation. A      revision 2's source stamp
      revision 2's ECO and break its goals (450 cells, 1,500            grade patch would live in ``grade125/patches`` and apply     equal to run signoff-9's;
      nets) and release 1.2                                             after ``eco/*.patch`` to the grade's copy only               bench-125 (17 of 17 items) and
                                                                                                                                     the bench group of run
-                                                                                                                                    signoff-11; run signoff-10's
+                                                                                                                                    signoff-12; run signoff-10's
                                                                                                                                     ECO figures
 G3   The shared configuration held both mode tables with the  low      The mode tables move into each configuration, with the       sdc-recheck-base and
      8.695 ns SDCs, so the grade's sdc check would compare             period and the crossing bound as each mode's ``vars``,       sdc-recheck-eco (figures equal
@@ -149,6 +150,6 @@ G3   The shared configuration held both mode tables with the  low      The mode 
                                                                                                                                     grade's sdc group (24 of 24)
 G4   A later capture clock gains the read path what it costs  low      Only the eight queue macro clock pins move, on a branch of   the clock report and the read
      the lane search stage that the capture registers launch           their own from the queue gate, padded on the global routes;  and lane paths in run
-                                                                       the capture registers stay on the register tree; tree        signoff-11's timing reports
+                                                                       the capture registers stay on the register tree; tree        signoff-12's timing reports
                                                                        groups that span a strip are split
 ==== ======================================================== ======== ============================================================ ==============================

@@ -227,7 +227,7 @@ were routed again.
 
 The 125 MHz grade (release 1.3) is revision 2 built again with
 ``core_clk`` at 125 MHz (8.0 ns), by ``make signoff-125`` into
-``build/rlw_engine_125``; its figures are those of run signoff-11. The chip
+``build/rlw_engine_125``; its figures are those of run signoff-12. The chip
 sees the same block at its pins: the pins, their order, sides, layers and
 shapes, and the die are equal to revision 2's (``make check-pins-125``
 compares the two DEFs), and so are the supply straps, the macros and their
@@ -243,18 +243,20 @@ core_clk setup uncertainty     0.261 ns                           0.24 ns
 stream port budgets            3.9 ns in and out                  3.9 ns in and out (unchanged)
 core_clk test port budgets     2.609 ns (30%)                     2.4 ns (30%)
 crossing and reset bounds      8.6 ns                             7.9 ns
-core_clk insertion, slow       2.038-2.553 ns                     1.994-2.458 ns
-core_clk insertion, typical    1.295-1.642 ns (revision 1)        1.257-1.579 ns
-core_clk insertion, fast       0.860-1.126 ns (revision 1)        0.843-1.073 ns
-port register mean (s, t, f)   2.195, 1.402, 0.953 ns             2.151, 1.365, 0.921 ns
-regional gate enable setup     6.200, 6.030, 5.923, 5.741 ns      5.590, 5.230, 5.586, 5.267 ns
+core_clk insertion, slow       2.038-2.553 ns                     1.996-2.457 ns
+core_clk insertion, typical    1.295-1.642 ns (revision 1)        1.260-1.580 ns
+core_clk insertion, fast       0.860-1.126 ns (revision 1)        0.846-1.075 ns
+port register mean (s, t, f)   2.195, 1.402, 0.953 ns             2.151, 1.366, 0.923 ns
+regional gate enable setup     6.200, 6.030, 5.923, 5.741 ns      5.592, 5.231, 5.585, 5.270 ns
 hand-off views                 ``build/rlw_engine_eco/views``     ``build/rlw_engine_125/views``
 ============================== ================================== ==================================
 
 The queue macros' clock pins are clocked earlier than the flops in this
-grade (2.019 to 2.082 ns at the slow corner, against 2.107 to 2.247 ns for
+grade (2.019 to 2.083 ns at the slow corner, against 2.108 to 2.248 ns for
 the registers that capture their read data), which the insertion and skew
-figures include. The views of this grade are written by ``make views-125``
+figures include. The insertion figures at the typical and fast corners are
+from ``make clock-corners`` on run signoff-12's database, with one corner
+loaded per session; the port register means are sign-off's. The views of this grade are written by ``make views-125``
 and checked against flat timing by ``make check-views-125``, one Liberty
 view for each mode and corner, each in a session of its own. A chip that
 takes this grade must time ``core_clk`` at 8.0 ns and read this grade's

@@ -148,3 +148,9 @@ paths-125:
 	  $(OPENROAD) -log $(GRADE_BUILD)/logs/path_report.log scripts/path_report.tcl
 	RLW_BUILD=$(ECO_BUILD) RLW_BUILD_SETTINGS=$(GRADE_SETTINGS) RLW_PATH_REPORT=$(GRADE_BUILD)/reports/eco_paths_at_8.txt \
 	  $(OPENROAD) -log $(GRADE_BUILD)/logs/path_report_eco.log scripts/path_report.tcl
+
+# ------------------------------------------------------------------ README picture
+.PHONY: picture-125
+picture-125:
+	RLW_BUILD=$(GRADE_FINAL) RLW_PICTURE_STAGE=6_final RLW_PICTURE=doc/layout_route_125.png \
+	  $(OPENROAD) -log $(GRADE_BUILD)/logs/picture_routed.log scripts/layout_picture.tcl

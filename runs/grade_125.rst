@@ -248,3 +248,61 @@ from it. Its first round placed three:
     pin buffer: pin_buffer_1 at u_pixel_fifo.u_fifo_low.u_macro/B_DOUT[15], 1 loads
     pin buffer: pin_buffer_2 at u_pixel_fifo.u_fifo_low.u_macro/B_DOUT[16], 1 loads
     pin buffer: pin_buffer_3 at u_row_queue.u_queue0_high.u_macro/A_DIN[23], 1 loads
+
+The second round's extraction was clean (setup +0.064 ns, hold +0.033 ns,
+slew, load and fanout 0), after 3 cells added, 0 resized, 0 moved, 36
+nets routed again (30 of them the trunk) and 0 router markers, in 11.8
+minutes. The finish stage wrote the final files in
+``build/rlw_engine_125/rounds``.
+
+Run signoff-12's make ran only the floorplan check and the pin comparison
+of the own checks: ``GRADE_FINAL_CHECKS`` was an immediate assignment in
+``grade125/grade.mk``, read before the Makefile sets ``OWN_CHECKS``, so
+its list was empty (fixed in commit f18903c). The other own checks then
+ran by hand on run signoff-12's final database with the same make
+variables as the recipe, each passing: scan shift through the eight chains
+(816 flops the longest), the clock report with its failing cases, the
+trunk report with its failing cases and the four-state reset check. The
+clock report: core insertion 2.457 ns and skew 0.461 ns (1.996 to
+2.457 ns), queue macro pins 2.019 to 2.083 ns, capture registers 2.108 to
+2.248 ns, pix_clk 1.417 and 0.169 ns, hclk 0.855 and 0.112 ns, gated flops
+92.4%; root-to-gate 0.854, 0.921, 0.880 and 0.890 ns; enable setup 5.592,
+5.231, 5.585 and 5.270 ns (budgets 6.141, 6.114, 6.155 and 6.087 ns);
+enable hold at the fast corner 0.631, 0.734, 0.629 and 0.704 ns. The pin
+comparison with revision 2's DEF passed (247 pins and the die equal) and
+its moved-pin copy failed.
+
+``signoff run signoff/rlw_engine_125.toml --record`` on the final
+database ended **SIGNOFF PASS rlw_engine_125: 29 passed** (frozen, rebuilt,
+levels, faults and record not applicable), at 04:50: setup +0.063763 ns
+(func, slow), hold +0.032568 ns (fast), shift setup +6.082 ns, electrical
+19 of 19, 47,870 placed cells, 742,576 um2 of cells (59.2%), 2,618,496 um
+of wire, 24.11 mW at typical on the workload run, IR drop 0.159% (1.91 mV),
+bench 17 of 17 items with 512 cycles a row and no underrun at 8.0 ns.
+``runs/signoff.csv`` holds its figures under ``rlw_engine_125``.
+
+6 Read and lane paths before and after the early queue clocks
+=============================================================
+
+``make paths-125`` (``scripts/path_report.tcl``) reports the worst setup
+path through the queue macros' read data and the worst through the capture
+registers' outputs, at the slow corner with maximum RC, each with its
+launch clock's late arrival and its capture clock's early arrival less the
+period. Before: revision 2's database of run signoff-9, timed at 8.0 ns and
+0.24 ns uncertainty; after: the grade's final database of run signoff-12.
+
+====== ========== ========== ========== ========== ==============================================
+Path   Build      Slack (ns) Launch     Capture    Start and end
+====== ========== ========== ========== ========== ==============================================
+read   revision 2 -0.044     2.260      1.989      u_queue0_high.u_macro to capture_high[17]
+read   grade      +0.064     2.083      1.958      u_queue0_high.u_macro to capture_high[19]
+lane   revision 2 -0.020     2.157      1.858      capture_queue to u_edge_lane0.hit_e1[10]
+lane   grade      +0.317     2.114      2.009      capture_queue to u_edge_lane0.hit_e1[14]
+====== ========== ========== ========== ========== ==============================================
+
+The queue macro clock came 0.177 ns earlier and the capture clock 0.031 ns
+earlier, so the read path gained 0.108 ns net of the derate on the split
+branch; the lane search path gained 0.337 ns from synthesis and repair at
+8.0 ns. Of the planned 0.25 ns, the branch gave 0.18 ns: its target on the
+global routes (2.2 ns) was set from the 115 MHz grade's correlation, and
+the pins came out at 2.019 to 2.083 ns against 2.05 ns.

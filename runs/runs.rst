@@ -103,5 +103,6 @@ signoff-11            6b7aece   ECO          +0.064     0.000      +0.033    0  
 signoff-11            6b7aece   sign-off     +0.064     0.000      +0.033    0          0     742,532      grade_125 (section 4)
 rounds-a              02db936   rounds       -          -          -         .          -     .            grade_125 (section 5)
 rounds-b              8b4cf20   rounds       -          -          -         .          -     .            grade_125 (section 5)
-signoff-12            bf1d36f   rounds       .          .          .         .          .     .            grade_125 (section 5)
+signoff-12            bf1d36f   rounds       +0.064     0.000      +0.033    0          0     .            grade_125 (section 5)
+signoff-12            bf1d36f   sign-off     +0.064     0.000      +0.033    0          0     742,576      grade_125 (section 5)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

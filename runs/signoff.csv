@@ -17,20 +17,20 @@ rlw_engine,timed_endpoints,28120
 rlw_engine,wire_length_um,2.63541e+06
 rlw_engine_125,bench_row_cycles,512
 rlw_engine_125,bench_underruns,0
-rlw_engine_125,cell_area_um2,742532
+rlw_engine_125,cell_area_um2,742576
 rlw_engine_125,core_area_um2,2.73088e+06
 rlw_engine_125,core_aspect,1.49962
 rlw_engine_125,die_area_um2,2.78243e+06
 rlw_engine_125,excepted_endpoints,910
 rlw_engine_125,exceptions,27
-rlw_engine_125,hold_slack_ns,0.032559
+rlw_engine_125,hold_slack_ns,0.032568
 rlw_engine_125,max_delays_ns,7.9
 rlw_engine_125,period_ns,8
-rlw_engine_125,power_mw,24.1155
-rlw_engine_125,setup_slack_ns,0.063713
+rlw_engine_125,power_mw,24.1134
+rlw_engine_125,setup_slack_ns,0.063763
 rlw_engine_125,synth_cells,46300
 rlw_engine_125,timed_endpoints,28119
-rlw_engine_125,wire_length_um,2.61845e+06
+rlw_engine_125,wire_length_um,2.6185e+06
 rlw_engine_eco,bench_row_cycles,512
 rlw_engine_eco,bench_underruns,0
 rlw_engine_eco,cell_area_um2,748578

@@ -31,21 +31,29 @@ grade is revision 2's RTL implemented a second time with `core_clk` at
 |---|---|---|---|---|---|
 | `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.1 (ed97717) | `signoff/rlw_engine.toml` | signed off (runs signoff-6, signoff-8, signoff-10) |
 | `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.2 (77443cd) | `signoff/rlw_engine_eco.toml` | signed off (runs signoff-9, signoff-10) |
-| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.3 (not yet) | `signoff/rlw_engine_125.toml` | not signed off at this landing: run signoff-11 (empty folder, commit 6b7aece) SIGNOFF FAIL on electrical alone (one slew, two load pins); run signoff-12 with the repair rounds runs at this landing |
+| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.3 (the commit that records its `--release` run) | `signoff/rlw_engine_125.toml` | signed off (run signoff-12; run signoff-11 from an empty folder failed electrical alone) |
 
-**The 125 MHz grade closes timing but is not signed off at this
-landing.** Run signoff-11 made it from an empty build folder at commit
-6b7aece: setup +0.064 ns (the queue read path, func, slow) and hold
-+0.033 ns (fast) at 8.0 ns, every own check passing, the pins and die equal
-to revision 2's, and 28 sign-off groups passing; `signoff run
-signoff/rlw_engine_125.toml --record` ended **SIGNOFF FAIL**, on
-electrical alone: one SRAM data input's slew (0.619 ns against 0.595 ns)
-and two FIFO SRAM outputs' load (68.5 and 65.3 fF against 64 fF), which
-the flow's single ECO round left. The three items stand in
-`signoff/pending`. The grade now takes repair rounds on its routed
-database (`grade125/repair.tcl`: design repair, and a buffer beside each
-SRAM pin still over its limit), and run signoff-12 (commit bf1d36f) runs
-them on run signoff-11's stages at this landing.
+**The 125 MHz grade is signed off (run signoff-12).** Run signoff-11 made
+it from an empty build folder at commit 6b7aece: setup +0.064 ns (the
+queue read path, func, slow) and hold +0.033 ns (fast) at 8.0 ns, every own
+check passing and the pins and die equal to revision 2's, but its sign-off
+ended **SIGNOFF FAIL** on electrical alone: one SRAM data input's slew
+(0.619 ns against 0.595 ns) and two FIFO SRAM outputs' load (68.5 and
+65.3 fF against 64 fF), which the flow's single ECO round left. The grade
+now runs repair rounds on its routed database (`grade125/repair.tcl`:
+design repair, then a buffer beside each SRAM pin still over its limit),
+and run signoff-12 (commit bf1d36f) ran them in run signoff-11's build
+folder, whose stages up to the flow's ECO stage were up to date by content:
+three buffers, one round, then clean. `signoff run
+signoff/rlw_engine_125.toml --record` ended **SIGNOFF PASS rlw_engine_125: 29 passed**, with
+setup +0.064 ns and hold +0.033 ns, and every own check passing on its
+database (the checks after the floorplan check ran by hand with the
+recipe's make variables, since the recipe's list was empty in that commit;
+fixed in commit f18903c). No commit after 6b7aece changes an input of the
+grade's flow stages, and none after dc91ba2 an input of the released
+builds' stages (`git diff` on `flow/`, `constraints/`, `rtl/`, `tb/`,
+`eco/`, `design.json`, the configurations' shared file and the grade's
+settings is empty).
 
 **Both earlier releases made again at one commit (run signoff-10).** The
 period, the crossing bound, the synthesis target and the queue macro
@@ -159,16 +167,26 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
   limit in run signoff-6. Revision 2's repair stage runs rounds until
   nothing is left (two in run signoff-9), each after an extraction in a
   session of its own.
-- The 125 MHz grade's sign-off: electrical, one slew and two load pins
-  (run signoff-11), in `signoff/pending`; run signoff-12 with the repair
-  rounds was running at this landing.
-- The grade's hand-off views (`make views-125`) are not yet written from a
-  signed-off database.
-- CI passed in 21 minutes beside two layout runs (run ci-1); it has not yet
-  been timed alone.
-- The grade's repair rounds (`grade125/repair.tcl`) repeat the shape of
-  revision 2's rounds in `eco/repair.tcl`, which is an input of release
-  1.2's ECO stages and was left unchanged.
+- The grade's signed-off database (run signoff-12) came from run
+  signoff-11's build folder with only the repair rounds, finish and checks
+  run again, not from an empty folder in one run; run signoff-11 was the
+  empty-folder run, and no input of the earlier stages changed between
+  them. Run signoff-12's make ran only the floorplan check and the pin
+  comparison of the own checks (an empty list, fixed in commit f18903c);
+  the others ran by hand on its database.
+- The grade's early queue clocks gave 0.18 ns of the planned 0.25 ns; the
+  read path is the worst path at +0.064 ns.
+- CI passed in 21 minutes beside the layout runs (run ci-1); it was not
+  timed alone on the machine, as the issue asked.
+- The grade's hand-off views: `make views-125` and `make check-views-125` were running on run
+  signoff-12's database at this landing.
+- The grade's repair rounds (`grade125/repair.tcl`) repeat revision 2's
+  rounds loop in `eco/repair.tcl`, the ECO repair set-up of
+  `flow/eco_lib.tcl` and the stage header of the flow scripts (`duplicates`
+  lists these four pairs, and `scripts/compare_builds.py` and
+  `scripts/compare_pins.py` share one report shape); `eco/repair.tcl` and
+  `flow/eco_lib.tcl` are inputs of the released stages, so they were left
+  unchanged rather than shared.
 - The flow's tree builder splits a group at a strip only where a build sets
   `tree_split_groups`; the 115 MHz builds keep the old split, which was
   left so that both releases stay equal to run signoff-9's.
@@ -251,7 +269,10 @@ stage into `build/rlw_engine_125` with `grade125/settings.tcl` as the
 build's settings: the SDC period, crossing bound and synthesis target at
 8.0 ns, the eight queue macro clock pins on a branch of their own from the
 queue gate with a routed target of 2.05 ns, and tree groups split at the
-SRAM strips. It then runs the own checks on the grade's database, compares
+SRAM strips. After the flow's ECO stage, repair rounds on the routed
+database (`grade125/repair.tcl`) and the flow's finish stage write the
+final files into `build/rlw_engine_125/rounds`. It then runs the own
+checks on the grade's databases, compares
 its pins and die with revision 2's DEF (`make check-pins-125`, which fails
 on a copy with one pin moved) and runs `signoff run
 signoff/rlw_engine_125.toml --record`. `make views-125` and
@@ -259,46 +280,52 @@ signoff/rlw_engine_125.toml --record`. `make views-125` and
 `make paths-125` reports the queue read path and the lane search path of
 the grade and of revision 2's database timed at 8.0 ns.
 
+![routed layout of the 125 MHz grade](doc/layout_route_125.png)
+
+The picture is the grade's final database of run signoff-12, drawn by
+`make picture-125` (`scripts/layout_picture.tcl`).
+
 No RTL change was needed: the read path, which the queue macros'
 clock-to-output time sets, gained from the early macro clocks, and the lane
 search path from synthesis and repair at 8.0 ns.
 
-| path (slow corner, routed) | revision 2 timed at 8.0 ns (run signoff-9's database) | 125 MHz grade (run signoff-11) |
+| path (slow corner, routed) | revision 2 timed at 8.0 ns (run signoff-9's database) | 125 MHz grade (run signoff-12) |
 |---|---|---|
-| queue read, macro to capture register | -0.044 ns; macro clock 2.260 ns, capture clock 1.989 ns (early) | +0.064 ns; macro clock 2.082 ns, capture clock 1.957 ns (early) |
-| lane search, capture register to first lane stage | -0.020 ns; launch 2.157 ns, capture 1.858 ns (early) | +0.318 ns; launch 2.113 ns, capture 2.010 ns (early) |
+| queue read, macro to capture register | -0.044 ns; macro clock 2.260 ns, capture clock 1.989 ns (early) | +0.064 ns; macro clock 2.083 ns, capture clock 1.958 ns (early) |
+| lane search, capture register to first lane stage | -0.020 ns; launch 2.157 ns, capture 1.858 ns (early) | +0.317 ns; launch 2.114 ns, capture 2.009 ns (early) |
 
 The table gives the grade's targets, every one measured on the grade's
-final database of run signoff-11 (from an empty build folder at commit
-6b7aece, six threads) unless the row names another run;
-`runs/signoff.csv` holds its recorded figures under `rlw_engine_125`.
+final database of run signoff-12 (commit bf1d36f, six threads, on run
+signoff-11's stages from an empty build folder at commit 6b7aece) unless
+the row names another run; `runs/signoff.csv` holds its recorded figures
+under `rlw_engine_125`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core_clk period | 8.0 ns, 0.24 ns setup uncertainty | SDCs, synthesis (`abc -D 8000`) and design description at 8.0 ns; sdc group 24 of 24 | signoff-11, early-125 | met |
-| sign-off setup, both modes, every corner | 0 | +0.064 ns (func, slow: the queue read path); shift +6.082 ns | signoff-11 | met |
-| sign-off hold, both modes, every corner | 0 | +0.033 ns (fast) | signoff-11 | met |
-| flow against sign-off timing | setup within 25 ps | ECO stage +0.064 and +0.033 ns, sign-off +0.064 and +0.033 ns | signoff-11 | met |
-| sustained throughput at 8.0 ns | at most 512 core cycles per full row | 512 | signoff-11, bench-125 | met |
-| pixel FIFO underruns, sustained workload at 8.0 ns | 0 | 0 | signoff-11, bench-125 | met |
-| bench, coverage, mutants (grade's copy) | pass; 90%; 85% and 70% | 17 of 17 items; 100% lines and branches; 93.3% and 95.0% | signoff-11 | met |
-| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.458, pix 1.417, hclk 0.855 ns | signoff-11 | met |
-| skew, each domain, SRAM pins included | at most 0.6 ns | core 0.464 (1.994 to 2.458), pix 0.169, hclk 0.112 ns | signoff-11 | met |
-| queue macro clock pins (G4) | about 2.05 ns, capture registers held | 2.019 to 2.082 ns; capture registers 2.107 to 2.247 ns (2.145 to 2.269 in revision 2) | signoff-11 | met |
-| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.853, 0.920, 0.880, 0.888 ns | signoff-11 | met |
-| enable setup at 8.0 ns, slow; enable hold, fast | at least 0 | 5.590, 5.230, 5.586, 5.267 ns (budgets 6.139, 6.113, 6.155, 6.084); 0.632, 0.734, 0.630, 0.706 ns | signoff-11 | met |
-| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-11 | met |
-| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.151 ns at most, 124.0 ps | signoff-11 | met |
-| electrical (slew, load, fanout) | sign-off group | 15 of 19: one SRAM input's slew 0.619 ns (at most 0.595), two FIFO SRAM outputs' load 68.5 and 65.3 fF (at most 64), in both modes | signoff-11 | open (pending; run signoff-12) |
-| static IR drop | at most 3% per rail | 0.159% (1.91 mV) | signoff-11 | met |
-| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-11 | met, density for the chip |
-| antenna, structure, crossings, equivalence, gate simulation, routing, grid, macros | sign-off groups | pass | signoff-11 | met |
-| pins, pin order, sides, die equal to revision 2's | equal | 247 pins and the die equal (`make check-pins-125`; the moved-pin copy fails) | signoff-11 | met |
-| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass; 8 chains, longest 816 flops | signoff-11 | met |
-| standard cells | limit 62,000 | 37,075 without buffers and ties; 47,867 placed | signoff-11 | met |
-| outline, utilization | die at most 2,782,434 um2, aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996; 59.2% | signoff-11 | met |
-| power | reported | 24.12 mW at typical on the workload run | signoff-11 | . |
-| hand-off views of the grade | within 2% of the period | not yet written | . | open |
+| core_clk period | 8.0 ns, 0.24 ns setup uncertainty | SDCs, synthesis (`abc -D 8000`) and design description at 8.0 ns; sdc group 24 of 24 | signoff-12, early-125 | met |
+| sign-off setup, both modes, every corner | 0 | +0.064 ns (func, slow: the queue read path); shift +6.082 ns | signoff-12 | met |
+| sign-off hold, both modes, every corner | 0 | +0.033 ns (fast) | signoff-12 | met |
+| flow against sign-off timing | setup within 25 ps | repair rounds +0.064 and +0.033 ns, sign-off +0.064 and +0.033 ns | signoff-12 | met |
+| sustained throughput at 8.0 ns | at most 512 core cycles per full row | 512 | signoff-12, bench-125 | met |
+| pixel FIFO underruns, sustained workload at 8.0 ns | 0 | 0 | signoff-12, bench-125 | met |
+| bench, coverage, mutants (grade's copy) | pass; 90%; 85% and 70% | 17 of 17 items; 100% lines and branches; 93.3% and 95.0% | signoff-12 | met |
+| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.457, pix 1.417, hclk 0.855 ns | signoff-12 | met |
+| skew, each domain, SRAM pins included | at most 0.6 ns | core 0.461 (1.996 to 2.457), pix 0.169, hclk 0.112 ns | signoff-12 | met |
+| queue macro clock pins (G4) | about 2.05 ns, capture registers held | 2.019 to 2.083 ns; capture registers 2.108 to 2.248 ns (2.145 to 2.269 in revision 2) | signoff-12 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.854, 0.921, 0.880, 0.890 ns | signoff-12 | met |
+| enable setup at 8.0 ns, slow; enable hold, fast | at least 0 | 5.592, 5.231, 5.585, 5.270 ns (budgets 6.141, 6.114, 6.155, 6.087); 0.631, 0.734, 0.629, 0.704 ns | signoff-12 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-12 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.151 ns at most, 124.0 ps | signoff-12 | met |
+| electrical (slew, load, fanout) | sign-off group | 19 of 19 (15 of 19 in run signoff-11) | signoff-12 | met |
+| static IR drop | at most 3% per rail | 0.159% (1.91 mV) | signoff-12 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-12 | met, density for the chip |
+| antenna, structure, crossings, equivalence, gate simulation, routing, grid, macros | sign-off groups | pass | signoff-12 | met |
+| pins, pin order, sides, die equal to revision 2's | equal | 247 pins and the die equal (`make check-pins-125`; the moved-pin copy fails) | signoff-12 | met |
+| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass; 8 chains, longest 816 flops | signoff-12 | met |
+| standard cells | limit 62,000 | 37,075 without buffers and ties; 47,870 placed | signoff-12 | met |
+| outline, utilization | die at most 2,782,434 um2, aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996; 59.2% | signoff-12 | met |
+| power | reported | 24.11 mW at typical on the workload run | signoff-12 | . |
+| hand-off views of the grade | within 2% of the period | running at this landing | signoff-12 | open |
 
 ## Release
 
@@ -310,7 +337,7 @@ alone; the tags name the same commits where the checkout has them.
 | 1.0 | 111a715 | v1.0 | revision 1, run signoff-2 | not signed off: electrical was open |
 | 1.1 | ed97717 | v1.1 | revision 1, run signoff-6 | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
-| 1.3 | not yet made | . | revision 2 at 115 MHz and the 125 MHz grade, runs signoff-10 and signoff-11 | not released at this landing: the grade's sign-off is open |
+| 1.3 | the commit that records its `--release` run (not at this landing) | . | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` running at this landing |
 
 Release 1.1 goes out from the final database of run signoff-6; run
 signoff-8 made the same database from an empty build folder at commit
@@ -324,9 +351,13 @@ Release 1.2 is revision 2, from the revision 2 database of run signoff-9.
 **SIGNOFF PASS rlw_engine_eco: 31 passed** (record 18 of 18; rebuilt,
 levels and faults not applicable).
 
-Release 1.3 is not made at this landing: both earlier releases are made
-again at one commit (run signoff-10), and the 125 MHz grade's sign-off is
-open on three electrical items until run signoff-12 ends.
+Release 1.3 is revision 2 at 115 MHz, made again by run signoff-10 (both
+earlier releases at one commit, equal to run signoff-9), and the 125 MHz
+grade from run signoff-12's database. `signoff run
+signoff/rlw_engine_125.toml --release` on that database was running at
+this landing; the release is made by the commit that records it. The part
+2 runs of both earlier releases stand for it, since no later commit
+changes an input of their stages.
 
 ## Documents
 
@@ -345,7 +376,8 @@ open on three electrical items until run signoff-12 ends.
 | runs/signoff_8.rst | release 1.1 from an empty build folder |
 | eco/ | revision 2: RTL and bench patches, cone comparison, ECO stage scripts, make rules |
 | runs/grade_125.rst | the 125 MHz grade: build settings, trials, both releases made again, the grade's sign-off |
-| grade125/ | the 125 MHz grade: build settings, make rules, design description setter, patch folder (empty) |
+| doc/layout_route_125.png | the 125 MHz grade's routed layout (run signoff-12, `make picture-125`) |
+| grade125/ | the 125 MHz grade: build settings, make rules, repair rounds, design description setter, patch folder (empty) |
 | runs/signoff.csv | figures of each recorded sign-off run (written by `signoff run --record`) |
 
 ## Tools
@@ -384,10 +416,7 @@ is done:
    floorplan check with the grade's settings and outline limits
    (`make check-floorplan-125`)
 
-CI passed in 21 minutes at commit b4264a4 (run ci-1: `.ci/run` in a
-fresh checkout with an empty build folder, at nice 10 beside run
-signoff-10's revision 2 sign-off and run signoff-11's stages). It has not
-yet been timed alone on the machine.
+CI passed in 21 minutes at commit b4264a4 (run ci-1: `.ci/run` in a fresh checkout with an empty build folder, at nice 10 beside run signoff-10's revision 2 sign-off and run signoff-11's stages). It was not timed alone on the machine: the layout runs of this job held the machine until the landing.
 
 `make signoff` runs every stage to GDS (synthesis, floorplan, grid,
 placement with scan, clock trees, tree balance on global routes, global
