@@ -248,7 +248,8 @@ core_clk insertion, typical    1.295-1.642 ns (revision 1)        1.260-1.580 ns
 core_clk insertion, fast       0.860-1.126 ns (revision 1)        0.846-1.075 ns
 port register mean (s, t, f)   2.195, 1.402, 0.953 ns             2.151, 1.366, 0.923 ns
 regional gate enable setup     6.200, 6.030, 5.923, 5.741 ns      5.592, 5.231, 5.585, 5.270 ns
-hand-off views                 ``build/rlw_engine_eco/views``     ``build/rlw_engine_125/views``
+hand-off views                 ``build/rlw_engine_eco/views``     ``build/rlw_engine_125/rounds/``
+                                                                  ``views``
 ============================== ================================== ==================================
 
 The queue macros' clock pins are clocked earlier than the flops in this
@@ -258,6 +259,8 @@ figures include. The insertion figures at the typical and fast corners are
 from ``make clock-corners`` on run signoff-12's database, with one corner
 loaded per session; the port register means are sign-off's. The views of this grade are written by ``make views-125``
 and checked against flat timing by ``make check-views-125``, one Liberty
-view for each mode and corner, each in a session of its own. A chip that
+view for each mode and corner, each in a session of its own; on run
+signoff-12's database the six Liberty views agree with flat timing within
+0.002 ns and the LEF has all 247 pins. A chip that
 takes this grade must time ``core_clk`` at 8.0 ns and read this grade's
 views; the pins are those of the 115 MHz grade.

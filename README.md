@@ -6,9 +6,9 @@ by a distortion mesh interpolated in x and y, restores edge order, unites
 overlapping runs, and delivers each row as 512 words of 64 pixels on a
 pixel port clocked by the head timing generator. The mesh and the panel
 settings are written over AHB-Lite. The block is one flat level on IHP
-SG13G2 with seven SRAM macros, three clocks (core_clk 115 MHz, pix_clk
-100 MHz, hclk 50 MHz), two modes (func, shift) and four regional clock gates
-on core_clk.
+SG13G2 with seven SRAM macros, three clocks (core_clk 115 MHz, or 125 MHz
+in the 125 MHz grade; pix_clk 100 MHz, hclk 50 MHz), two modes (func,
+shift) and four regional clock gates on core_clk.
 
 ![routed layout](doc/layout_route.png)
 
@@ -156,7 +156,8 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
 - Both released builds made again from an empty build folder at one
   commit (run signoff-10, commit dc91ba2), equal to run signoff-9's
   netlists, DEF, GDS and SPEFs; this closes run signoff-9's two commits.
-- The 125 MHz grade closed in the implementation, without an RTL patch
+- The 125 MHz grade closed in the implementation, without an RTL patch,
+  and signed off in run signoff-12 with its views checked
   (runs/grade_125.rst).
 - CI runs its targets side by side and checks the grade (bench, early
   constraints, floorplan settings).
@@ -178,8 +179,6 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
   read path is the worst path at +0.064 ns.
 - CI passed in 21 minutes beside the layout runs (run ci-1); it was not
   timed alone on the machine, as the issue asked.
-- The grade's hand-off views: `make views-125` and `make check-views-125` were running on run
-  signoff-12's database at this landing.
 - The grade's repair rounds (`grade125/repair.tcl`) repeat revision 2's
   rounds loop in `eco/repair.tcl`, the ECO repair set-up of
   `flow/eco_lib.tcl` and the stage header of the flow scripts (`duplicates`
@@ -325,7 +324,7 @@ under `rlw_engine_125`.
 | standard cells | limit 62,000 | 37,075 without buffers and ties; 47,870 placed | signoff-12 | met |
 | outline, utilization | die at most 2,782,434 um2, aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996; 59.2% | signoff-12 | met |
 | power | reported | 24.11 mW at typical on the workload run | signoff-12 | . |
-| hand-off views of the grade | within 2% of the period | running at this landing | signoff-12 | open |
+| hand-off views of the grade | within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247, `VIEWS PASS` (`make views-125`, `make check-views-125`, each view in a session of its own) | signoff-12 | met |
 
 ## Release
 
