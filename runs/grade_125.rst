@@ -306,3 +306,12 @@ branch; the lane search path gained 0.337 ns from synthesis and repair at
 8.0 ns. Of the planned 0.25 ns, the branch gave 0.18 ns: its target on the
 global routes (2.2 ns) was set from the 115 MHz grade's correlation, and
 the pins came out at 2.019 to 2.083 ns against 2.05 ns.
+
+7 Release run
+=============
+
+``signoff run signoff/rlw_engine_125.toml --release`` on run signoff-12's
+database, at commit 0b041f0 in the same build folder, eight jobs, from
+04:51 to 05:20: **SIGNOFF PASS rlw_engine_125: 30 passed** (record 18 of
+18; frozen, rebuilt, levels and faults not applicable), with the same
+setup (+0.063763 ns) and hold (+0.032568 ns).

@@ -105,4 +105,5 @@ rounds-a              02db936   rounds       -          -          -         .  
 rounds-b              8b4cf20   rounds       -          -          -         .          -     .            grade_125 (section 5)
 signoff-12            bf1d36f   rounds       +0.064     0.000      +0.033    0          0     .            grade_125 (section 5)
 signoff-12            bf1d36f   sign-off     +0.064     0.000      +0.033    0          0     742,576      grade_125 (section 5)
+release-125           0b041f0   release      +0.064     0.000      +0.033    0          0     742,576      grade_125 (section 7)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -31,7 +31,7 @@ grade is revision 2's RTL implemented a second time with `core_clk` at
 |---|---|---|---|---|---|
 | `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.1 (ed97717) | `signoff/rlw_engine.toml` | signed off (runs signoff-6, signoff-8, signoff-10) |
 | `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.2 (77443cd) | `signoff/rlw_engine_eco.toml` | signed off (runs signoff-9, signoff-10) |
-| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.3 (the commit that records its `--release` run) | `signoff/rlw_engine_125.toml` | signed off (run signoff-12; run signoff-11 from an empty folder failed electrical alone) |
+| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.3 (see Release) | `signoff/rlw_engine_125.toml` | signed off (run signoff-12; run signoff-11 from an empty folder failed electrical alone) |
 
 **The 125 MHz grade is signed off (run signoff-12).** Run signoff-11 made
 it from an empty build folder at commit 6b7aece: setup +0.064 ns (the
@@ -336,7 +336,7 @@ alone; the tags name the same commits where the checkout has them.
 | 1.0 | 111a715 | v1.0 | revision 1, run signoff-2 | not signed off: electrical was open |
 | 1.1 | ed97717 | v1.1 | revision 1, run signoff-6 | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
-| 1.3 | the commit that records its `--release` run (not at this landing) | . | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` running at this landing |
+| 1.3 | the commit "Release 1.3" (its hash below) | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
 
 Release 1.1 goes out from the final database of run signoff-6; run
 signoff-8 made the same database from an empty build folder at commit
@@ -350,13 +350,16 @@ Release 1.2 is revision 2, from the revision 2 database of run signoff-9.
 **SIGNOFF PASS rlw_engine_eco: 31 passed** (record 18 of 18; rebuilt,
 levels and faults not applicable).
 
-Release 1.3 is revision 2 at 115 MHz, made again by run signoff-10 (both
-earlier releases at one commit, equal to run signoff-9), and the 125 MHz
-grade from run signoff-12's database. `signoff run
-signoff/rlw_engine_125.toml --release` on that database was running at
-this landing; the release is made by the commit that records it. The part
-2 runs of both earlier releases stand for it, since no later commit
-changes an input of their stages.
+Release 1.3 is revision 1 and revision 2 at 115 MHz, made again by run
+signoff-10 (both earlier releases at one commit, equal to run signoff-9),
+and the 125 MHz grade from run signoff-12's database. `signoff run
+signoff/rlw_engine_125.toml --release` on that database (at commit
+0b041f0, whose grade stages' inputs are those of runs signoff-11 and
+signoff-12) ended **SIGNOFF PASS rlw_engine_125: 30 passed** (record 18 of
+18; frozen, rebuilt, levels and faults not applicable). The part 2 runs of
+both earlier releases stand for it, since no later commit changes an input
+of their stages. The release is the commit whose message begins
+"Release 1.3", which carries this record.
 
 ## Documents
 
