@@ -33,7 +33,8 @@ sdc-recheck-base and sdc-recheck-eco ran only the sdc, timing and crossings
 groups on run signoff-9's databases after the configuration change.
 Runs rounds-a and rounds-b were stopped trials of the grade's repair
 rounds in run signoff-11's build folder; run ci-1 is ``.ci/run`` in a fresh
-checkout beside runs signoff-10 and signoff-11.
+checkout beside runs signoff-10 and signoff-11, and run ci-2 the same with
+no other run on the machine.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -89,6 +90,7 @@ eco-dev               cb51591   ECO rev. 2   +0.630     0.000      +0.052    0  
 signoff-9             87f4e49   sign-off     +0.630     0.000      +0.041    0          0     746,816      eco_rev2 (section 8)
 signoff-9             02afa39   ECO rev. 2   +0.630     0.000      +0.051    0          0     748,578      eco_rev2 (section 8)
 ci-1                  b4264a4   placement    .          .          .         .          .     .            README (test command)
+ci-2                  0b041f0   placement    .          .          .         .          .     .            README (test command)
 sdc-recheck-base      2f8153d   sign-off     +0.630     .          +0.041    .          .     .            grade_125 (section 3)
 sdc-recheck-eco       2f8153d   sign-off     +0.630     .          +0.051    .          .     .            grade_125 (section 3)
 grade-t1              1d80601   placement    +0.247     0.000      .         .          .     692,145      grade_125 (section 2)

@@ -31,7 +31,7 @@ grade is revision 2's RTL implemented a second time with `core_clk` at
 |---|---|---|---|---|---|
 | `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.1 (ed97717) | `signoff/rlw_engine.toml` | signed off (runs signoff-6, signoff-8, signoff-10) |
 | `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.2 (77443cd) | `signoff/rlw_engine_eco.toml` | signed off (runs signoff-9, signoff-10) |
-| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.3 (see Release) | `signoff/rlw_engine_125.toml` | signed off (run signoff-12; run signoff-11 from an empty folder failed electrical alone) |
+| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.3 (e40a644) | `signoff/rlw_engine_125.toml` | signed off (run signoff-12; run signoff-11 from an empty folder failed electrical alone) |
 
 **The 125 MHz grade is signed off (run signoff-12).** Run signoff-11 made
 it from an empty build folder at commit 6b7aece: setup +0.064 ns (the
@@ -160,7 +160,8 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
   and signed off in run signoff-12 with its views checked
   (runs/grade_125.rst).
 - CI runs its targets side by side and checks the grade (bench, early
-  constraints, floorplan settings).
+  constraints, floorplan settings): 16.3 minutes alone (run ci-2), against
+  an aim of about 20.
 
 ### Open
 - The base's ECO stage runs one round. A second round, tried on a trial
@@ -177,8 +178,6 @@ which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
   the others ran by hand on its database.
 - The grade's early queue clocks gave 0.18 ns of the planned 0.25 ns; the
   read path is the worst path at +0.064 ns.
-- CI passed in 21 minutes beside the layout runs (run ci-1); it was not
-  timed alone on the machine, as the issue asked.
 - The grade's repair rounds (`grade125/repair.tcl`) repeat revision 2's
   rounds loop in `eco/repair.tcl`, the ECO repair set-up of
   `flow/eco_lib.tcl` and the stage header of the flow scripts (`duplicates`
@@ -336,7 +335,7 @@ alone; the tags name the same commits where the checkout has them.
 | 1.0 | 111a715 | v1.0 | revision 1, run signoff-2 | not signed off: electrical was open |
 | 1.1 | ed97717 | v1.1 | revision 1, run signoff-6 | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
-| 1.3 | the commit "Release 1.3" (its hash below) | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
+| 1.3 | e40a644 | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
 
 Release 1.1 goes out from the final database of run signoff-6; run
 signoff-8 made the same database from an empty build folder at commit
@@ -358,8 +357,8 @@ signoff/rlw_engine_125.toml --release` on that database (at commit
 signoff-12) ended **SIGNOFF PASS rlw_engine_125: 30 passed** (record 18 of
 18; frozen, rebuilt, levels and faults not applicable). The part 2 runs of
 both earlier releases stand for it, since no later commit changes an input
-of their stages. The release is the commit whose message begins
-"Release 1.3", which carries this record.
+of their stages. The release is commit e40a644 (message "Release 1.3"), which carries
+this record.
 
 ## Documents
 
@@ -418,7 +417,10 @@ is done:
    floorplan check with the grade's settings and outline limits
    (`make check-floorplan-125`)
 
-CI passed in 21 minutes at commit b4264a4 (run ci-1: `.ci/run` in a fresh checkout with an empty build folder, at nice 10 beside run signoff-10's revision 2 sign-off and run signoff-11's stages). It was not timed alone on the machine: the layout runs of this job held the machine until the landing.
+CI passed alone in 16.3 minutes (977 s) at commit 0b041f0 (run ci-2:
+`.ci/run` in a fresh checkout with an empty build folder, with no other
+run on the machine). Before it, run ci-1 passed in 21 minutes at commit
+b4264a4 at nice 10 beside two layout runs.
 
 `make signoff` runs every stage to GDS (synthesis, floorplan, grid,
 placement with scan, clock trees, tree balance on global routes, global
