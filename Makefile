@@ -15,6 +15,7 @@ all: finish
 include flow/flow.mk
 include eco/eco.mk
 include grade125/grade.mk
+include scripts/check_resets.mk
 
 # ---------------------------------------------------------------- function
 bench:
@@ -37,7 +38,9 @@ early: $(BUILD)/3_place.odb
 # which fits the machine's 15 cores; the checks on the placed database
 # follow placement.
 CI_TARGETS := bench eco-test bench-125 early-125 place early check-floorplan check-floorplan-bad \
-  check-floorplan-125 check-scan check-scan-bad check-four-state check-four-state-bad
+  check-floorplan-125 check-scan check-scan-bad check-four-state check-four-state-bad \
+  check-resets check-resets-bad check-resets-eco check-resets-125 \
+  check-count-bound check-count-bound-bad check-count-bound-125
 
 ci:
 	$(MAKE) --no-print-directory -j 5 --output-sync=target THREADS=3 RLW_THREADS=6 $(CI_TARGETS)

@@ -136,3 +136,11 @@ set_max_delay $rlw_crossing_bound -ignore_clock_latency -from [get_clocks core_c
 
 # core_clk to hclk: synchronized or held under the acknowledge, so no hold relation exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# core_clk to hclk: the two-bit Gray order error count steps once in each
+# core_clk cycle with an error, and hclk sees every burst only if at most
+# three steps fall between two samples. Samples 20 ns apart can show counts
+# held up to 20 ns plus this delay apart, so the delay is bounded below
+# three core periods less 20 ns, with 0.5 ns to spare.
+set rlw_count_bound [expr {floor((3.0 * $rlw_core_period - 20.0 - 0.5) * 10.0) / 10.0}]
+set_max_delay $rlw_count_bound -ignore_clock_latency -from [get_cells {u_mesh_store.order_error_gray*}] -to [get_clocks hclk]

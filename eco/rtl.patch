@@ -1,6 +1,3 @@
-# ==============================================================================
-# rtl.patch : revision 2 underrun count and revision number
-# ==============================================================================
 --- a/rtl/rlw_ahb_regs.sv
 +++ b/rtl/rlw_ahb_regs.sv
 @@ -62,7 +62,7 @@
@@ -10,9 +7,9 @@
 -  localparam logic [31:0] ID_VALUE = {16'h5257, 8'(MESH_COLUMNS), 8'h01};
 +  localparam logic [31:0] ID_VALUE = {16'h5257, 8'(MESH_COLUMNS), 8'h02};
  
-   typedef enum logic [1:0] {
+   typedef enum logic [2:0] {
      PHASE_IDLE,
-@@ -214,6 +214,10 @@
+@@ -240,6 +240,10 @@
    logic [15:0] underrun_synced;
    logic [15:0] underrun_seen;
    logic [15:0] underrun_count;
@@ -21,9 +18,9 @@
 +  logic        underrun_wrapped;
 +  logic [15:0] underrun_reading;
    logic        underrun_set;
+   logic        underrun_step;
    logic [1:0]  order_error_synced;
-   logic [1:0]  order_error_seen;
-@@ -280,9 +284,25 @@
+@@ -338,9 +342,25 @@
    always_comb begin
      for (int i = 0; i < 16; i++) begin
        underrun_count[i] = ^(underrun_synced >> i);
@@ -49,8 +46,8 @@
    // ------------------------------------------------------------ registers
    logic [2:0] irq_status;
    logic [2:0] irq_enable;
-@@ -342,7 +362,7 @@
-       INDEX_STATUS:         register_value = {30'd0, ~h_core_rst_n, busy_echo};
+@@ -400,7 +420,7 @@
+       INDEX_STATUS:         register_value = {30'd0, ~core_ok, busy_level};
        INDEX_IRQ_STATUS:     register_value = {29'd0, irq_status};
        INDEX_IRQ_ENABLE:     register_value = {29'd0, irq_enable};
 -      INDEX_UNDERRUN_COUNT: register_value = {16'd0, underrun_count};

@@ -64,10 +64,11 @@ module rlw_ahb_regs
 
   localparam logic [31:0] ID_VALUE = {16'h5257, 8'(MESH_COLUMNS), 8'h01};
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_ACCESS,
     PHASE_WAIT,
+    PHASE_DONE,
     PHASE_ERROR
   } phase_t;
 
@@ -119,6 +120,8 @@ module rlw_ahb_regs
   logic ack_synced;
   logic ack_seen;
   logic ack_event;
+  logic ack_taken;
+  logic core_ok;
   logic start_write;
   logic link_access;
   logic register_read;
@@ -140,6 +143,20 @@ module rlw_ahb_regs
   end
 
   assign ack_event      = ack_synced ^ ack_seen;
+
+  // A core reset clears the acknowledge link and h_core_rst_n at once, on
+  // paths of different delay. Each is sampled by one flop, and a taken
+  // acknowledge is answered only after core_ok has been sampled once more,
+  // so a reset that meets it ends the transfer with ERROR.
+  always_ff @(posedge hclk or negedge h_rst_n) begin
+    if (!h_rst_n) begin
+      ack_taken <= 1'b0;
+      core_ok   <= 1'b0;
+    end else begin
+      ack_taken <= ack_event;
+      core_ok   <= h_core_rst_n;
+    end
+  end
   assign start_write    = request_write & ~request_mesh
                         & (request_address == INDEX_CONTROL) & hwdata[0];
   assign link_access    = request_mesh | start_write;
@@ -156,7 +173,7 @@ module rlw_ahb_regs
         PHASE_IDLE: begin
           hresp     <= 1'b0;
           hreadyout <= ~take;
-          if (take && link_address && !h_core_rst_n) begin
+          if (take && link_address && !core_ok) begin
             phase <= PHASE_ERROR;
             hresp <= 1'b1;
           end else if (take) begin
@@ -164,7 +181,7 @@ module rlw_ahb_regs
           end
         end
         PHASE_ACCESS: begin
-          if (link_access && !h_core_rst_n) begin
+          if (link_access && !core_ok) begin
             phase <= PHASE_ERROR;
             hresp <= 1'b1;
           end else if (link_access) begin
@@ -175,10 +192,18 @@ module rlw_ahb_regs
           end
         end
         PHASE_WAIT: begin
-          if (!h_core_rst_n) begin
+          if (!core_ok) begin
             phase <= PHASE_ERROR;
             hresp <= 1'b1;
-          end else if (ack_event) begin
+          end else if (ack_taken) begin
+            phase <= PHASE_DONE;
+          end
+        end
+        PHASE_DONE: begin
+          if (!core_ok) begin
+            phase <= PHASE_ERROR;
+            hresp <= 1'b1;
+          end else begin
             phase     <= PHASE_IDLE;
             hreadyout <= 1'b1;
           end
@@ -209,15 +234,19 @@ module rlw_ahb_regs
   end
 
   // ------------------------------------------------------------ status inputs
+  logic        busy_level;
   logic        busy_last;
   logic        panel_done_set;
   logic [15:0] underrun_synced;
   logic [15:0] underrun_seen;
   logic [15:0] underrun_count;
   logic        underrun_set;
+  logic        underrun_step;
   logic [1:0]  order_error_synced;
   logic [1:0]  order_error_seen;
   logic        order_error_set;
+  logic        order_error_step;
+  logic [1:0]  status_step;
 
   // The BUSY synchronizer clears only with the core, so that a core reset
   // shows as a fall (PANEL_DONE) and an hclk reset shows none.
@@ -230,13 +259,15 @@ module rlw_ahb_regs
 
   always_ff @(posedge hclk or negedge h_rst_n) begin
     if (!h_rst_n) begin
-      busy_last <= 1'b0;
+      busy_level <= 1'b0;
+      busy_last  <= 1'b0;
     end else begin
-      busy_last <= busy_echo;
+      busy_level <= busy_echo;
+      busy_last  <= busy_level;
     end
   end
 
-  assign panel_done_set = busy_last & ~busy_echo;
+  assign panel_done_set = busy_last & ~busy_level;
 
   // Each count and its last-seen copy clear with the source domain only, so
   // the source's reset makes no change and an hclk reset leaves both alone.
@@ -277,6 +308,33 @@ module rlw_ahb_regs
   assign underrun_set    = underrun_synced != underrun_seen;
   assign order_error_set = order_error_synced != order_error_seen;
 
+  // Each change is registered in its source's reset group, so that the
+  // count's own reset cannot glitch an interrupt, then taken by one flop in
+  // the hclk group.
+  always_ff @(posedge hclk or negedge h_pix_rst_n) begin
+    if (!h_pix_rst_n) begin
+      underrun_step <= 1'b0;
+    end else begin
+      underrun_step <= underrun_set;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge h_core_rst_n) begin
+    if (!h_core_rst_n) begin
+      order_error_step <= 1'b0;
+    end else begin
+      order_error_step <= order_error_set;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge h_rst_n) begin
+    if (!h_rst_n) begin
+      status_step <= '0;
+    end else begin
+      status_step <= {order_error_step, underrun_step};
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       underrun_count[i] = ^(underrun_synced >> i);
@@ -295,7 +353,7 @@ module rlw_ahb_regs
 
   // A bit set in the cycle of its clear stays set.
   assign irq_status_next = (irq_status & ~irq_clear)
-                         | {order_error_set, underrun_set, panel_done_set};
+                         | {status_step, panel_done_set};
 
   assign irq_enable_next = (register_write && request_address == INDEX_IRQ_ENABLE)
                          ? hwdata[2:0] : irq_enable;
@@ -339,7 +397,7 @@ module rlw_ahb_regs
   always_comb begin
     case (request_address)
       INDEX_ID:             register_value = ID_VALUE;
-      INDEX_STATUS:         register_value = {30'd0, ~h_core_rst_n, busy_echo};
+      INDEX_STATUS:         register_value = {30'd0, ~core_ok, busy_level};
       INDEX_IRQ_STATUS:     register_value = {29'd0, irq_status};
       INDEX_IRQ_ENABLE:     register_value = {29'd0, irq_enable};
       INDEX_UNDERRUN_COUNT: register_value = {16'd0, underrun_count};
@@ -358,7 +416,7 @@ module rlw_ahb_regs
       hrdata <= '0;
     end else if (register_read) begin
       hrdata <= register_value;
-    end else if (phase == PHASE_WAIT && ack_event && request_mesh && !request_write) begin
+    end else if (phase == PHASE_WAIT && ack_taken && request_mesh && !request_write) begin
       hrdata <= ack_data;
     end
   end

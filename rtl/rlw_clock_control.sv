@@ -34,15 +34,20 @@ module rlw_clock_control
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       queue_clock_on  <= 1'b0;
-      mesh_clock_on   <= 1'b0;
       lane_clock_on   <= 1'b0;
       raster_clock_on <= 1'b0;
     end else begin
       queue_clock_on  <= queue_wake_b;
-      mesh_clock_on   <= mesh_wake_b | mesh_wake_c;
       lane_clock_on   <= lane_wake_b | lane_wake_a;
       raster_clock_on <= raster_wake_a;
     end
+  end
+
+  // The mesh SRAM keeps its contents through a core reset, so its gate
+  // enable has no reset. A clear at once could clip the edge that the gate
+  // has already passed. The enable falls at the first edge in reset instead.
+  always_ff @(posedge core_clk) begin
+    mesh_clock_on <= mesh_wake_b | mesh_wake_c;
   end
 
   // ------------------------------------------------------------ gates

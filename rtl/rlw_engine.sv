@@ -240,6 +240,7 @@ module rlw_engine
   );
 
   logic                     mesh_read_enable;
+  logic                     mesh_read_next;
   logic [8:0]               mesh_read_address;
   logic [31:0]              mesh_read_data;
   logic                     mesh_read_valid;
@@ -276,6 +277,7 @@ module rlw_engine
     .busy               (panel_busy),
     .order_error_gray   (order_error_gray),
     .mesh_read_enable   (mesh_read_enable),
+    .mesh_read_next     (mesh_read_next),
     .mesh_read_address  (mesh_read_address),
     .mesh_read_data     (mesh_read_data),
     .mesh_read_valid    (mesh_read_valid),
@@ -311,6 +313,7 @@ module rlw_engine
     .col_recip         (col_recip),
     .mesh_rows         (mesh_rows),
     .mesh_read_enable  (mesh_read_enable),
+    .mesh_read_next    (mesh_read_next),
     .mesh_read_address (mesh_read_address),
     .mesh_read_data    (mesh_read_data),
     .mesh_read_valid   (mesh_read_valid),

@@ -33,6 +33,7 @@ module rlw_mesh_store
 
   // interpolator port
   input  logic        mesh_read_enable,
+  input  logic        mesh_read_next,
   input  logic [8:0]  mesh_read_address,
   output logic [31:0] mesh_read_data,
   output logic        mesh_read_valid,
@@ -88,17 +89,21 @@ module rlw_mesh_store
   logic [31:0] access_data;
   logic [3:0]  access_lanes;
   logic        access_pending;
-  logic        access_issue;
+  logic        access_read;
+  logic        read_next;
+  logic        write_armed;
+  logic        write_now;
+  logic        write_go;
   logic        read_stage1;
   logic        read_stage2;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      access_write   <= 1'b0;
-      access_address <= '0;
-      access_data    <= '0;
-      access_lanes   <= '0;
-    end else if (request_event && request_mesh) begin
+  // A reset clears the request flops at once, so the SRAM's write pins come
+  // from flops without a reset. The fields load only while no write is
+  // armed, and a write issues only from an armed access still pending one
+  // cycle later, so a reset near any load or issue edge writes the old or
+  // the new word at the old address, or nothing.
+  always_ff @(posedge core_clk) begin
+    if (request_event && request_mesh && !write_armed && !write_go) begin
       access_write   <= request_write;
       access_address <= request_address;
       access_data    <= request_data;
@@ -106,9 +111,17 @@ module rlw_mesh_store
     end
   end
 
-  // The interpolator always wins the SRAM, so an AHB access goes out in the
-  // first cycle without an interpolator read.
-  assign access_issue = access_pending & ~mesh_read_enable;
+  // The interpolator always wins the SRAM. A write goes out in a cycle in
+  // which the interpolator will not read, an AHB read in the first cycle
+  // without an interpolator read.
+  assign read_next   = mesh_clock_on ? mesh_read_next : mesh_read_enable;
+  assign write_now   = write_armed & access_pending & ~read_next;
+  assign access_read = access_pending & ~access_write & ~mesh_read_enable;
+
+  always_ff @(posedge core_clk) begin
+    write_armed <= access_pending & access_write & ~write_go & ~write_now;
+    write_go    <= write_now;
+  end
 
   always_ff @(posedge core_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
@@ -118,18 +131,18 @@ module rlw_mesh_store
     end else begin
       if (request_event && request_mesh) begin
         access_pending <= 1'b1;
-      end else if (access_issue) begin
+      end else if (write_go || access_read) begin
         access_pending <= 1'b0;
       end
-      read_stage1 <= access_issue & ~access_write;
+      read_stage1 <= access_read;
       read_stage2 <= read_stage1;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      ack_data <= '0;
-    end else if (read_stage2) begin
+  // Without a reset, so that a core reset cannot change the word while hclk
+  // loads it. The load enable is low except in the cycle after a read.
+  always_ff @(posedge core_clk) begin
+    if (read_stage2) begin
       ack_data <= mesh_read_data;
     end
   end
@@ -146,9 +159,9 @@ module rlw_mesh_store
   logic [31:0] sram_read_data;
   logic        read_valid1;
 
-  assign sram_enable  = mesh_read_enable | access_pending;
-  assign sram_write   = access_issue & access_write;
-  assign sram_address = mesh_read_enable ? mesh_read_address : access_address;
+  assign sram_enable  = write_go | mesh_read_enable | access_read;
+  assign sram_write   = write_go;
+  assign sram_address = (write_go | access_read) ? access_address : mesh_read_address;
   assign sram_mask    = {{8{access_lanes[3]}},
                          {8{access_lanes[2]}},
                          {8{access_lanes[1]}},
@@ -183,6 +196,8 @@ module rlw_mesh_store
   logic        start_pending;
   logic        start_ready;
   logic        panel_accept;
+  logic        accept_taken;
+  logic        panel_commit;
   logic        start_ack;
   logic        row_done_seen;
   logic        row_done_event;
@@ -200,7 +215,7 @@ module rlw_mesh_store
   // rise, so every panel shows BUSY and its fall at hclk, even with zero
   // rows or a start just after the previous panel ends.
   assign start_ready  = start_pending & (echo_synced == busy);
-  assign panel_accept = start_ready & ~busy;
+  assign panel_accept = start_ready & ~busy & ~accept_taken & ~panel_commit;
   assign start_ack    = start_ready & busy;
 
   always_ff @(posedge core_clk or negedge link_rst_n) begin
@@ -221,9 +236,23 @@ module rlw_mesh_store
     end
   end
 
+  // An hresetn clears the start and the settings registers at once. The
+  // settings are copied at the accept, and the panel starts one cycle later
+  // from a single flop, and only if the start is still pending, so a reset
+  // near the copy starts no panel and one near the commit starts the whole
+  // panel or none.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      panel_toggle <= 1'b0;
+      accept_taken <= 1'b0;
+      panel_commit <= 1'b0;
+    end else begin
+      accept_taken <= panel_accept;
+      panel_commit <= accept_taken & start_pending;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       panel_rows   <= '0;
       row_pitch    <= '0;
       row_recip    <= '0;
@@ -231,7 +260,6 @@ module rlw_mesh_store
       col_recip    <= '0;
       mesh_rows    <= '0;
     end else if (panel_accept) begin
-      panel_toggle <= ~panel_toggle;
       panel_rows   <= panel_rows_reg;
       row_pitch    <= row_pitch_reg;
       row_recip    <= row_recip_reg;
@@ -249,24 +277,28 @@ module rlw_mesh_store
       row_done_seen <= 1'b0;
       rows_left     <= '0;
       busy          <= 1'b0;
+      panel_toggle  <= 1'b0;
     end else begin
       row_done_seen <= row_done_toggle;
-      if (panel_accept) begin
-        rows_left <= panel_rows_reg;
-      end else if (row_done_event) begin
-        rows_left <= rows_left - 16'd1;
-      end
-      if (panel_accept) begin
-        busy <= 1'b1;
-      end else if (!start_pending && rows_left == 16'd0) begin
-        busy <= 1'b0;
+      if (panel_commit) begin
+        rows_left    <= panel_rows;
+        busy         <= 1'b1;
+        panel_toggle <= ~panel_toggle;
+      end else begin
+        if (row_done_event) begin
+          rows_left <= rows_left - 16'd1;
+        end
+        if (!start_pending && rows_left == 16'd0) begin
+          busy <= 1'b0;
+        end
       end
     end
   end
 
   // ------------------------------------------------------------ order errors
-  // A free-running two-bit Gray count of error cycles crosses to hclk. It
-  // moves at most three steps between two hclk edges, so every change shows.
+  // A free-running two-bit Gray count of error cycles crosses to hclk. Its
+  // crossing bound keeps it within three steps between two hclk samples, so
+  // every change shows.
   logic order_error_seen;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

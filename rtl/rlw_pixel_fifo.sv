@@ -113,9 +113,12 @@ module rlw_pixel_fifo
   assign words_used = write_pointer - pointer_binary(read_gray_core) + POINTER_BITS'(write_valid);
 
   // Room is registered, so it leaves one word spare for the word that the
-  // rasterizer may emit while the flag is being updated.
-  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  // rasterizer may emit while the flag is being updated. The pixel reset
+  // clears the pointers at once, but the flag, which the rasterizer takes on
+  // several paths, only at the next edge, since the rasterizer keeps running
+  // through a pixel reset.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       fifo_room <= 1'b1;
     end else begin
       fifo_room <= words_used < POINTER_BITS'(FIFO_WORDS - 1);

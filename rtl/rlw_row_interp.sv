@@ -18,6 +18,7 @@ module rlw_row_interp
   input  logic [5:0]               mesh_rows,
 
   output logic                     mesh_read_enable,
+  output logic                     mesh_read_next,
   output logic [8:0]               mesh_read_address,
   input  logic [31:0]              mesh_read_data,
   input  logic                     mesh_read_valid,
@@ -145,6 +146,8 @@ module rlw_row_interp
   assign column_push  = read_active & ~read_second & columns_pending
                       & (read_column != '0) & (read_column < COLUMN_BITS'(MESH_COLUMNS - 1));
   assign column_value = column_acc;
+
+  assign mesh_read_next = read_active;
 
   // Return tags: second row, odd node, first column, last column.
   logic [2:0][3:0] tag;
