@@ -49,7 +49,8 @@ ci:
 # The own checks run on the routed database and its netlist, and the
 # sign-off run writes its figures to runs/signoff.csv. A failed own check
 # does not hold back the sign-off run, and still fails the target.
-OWN_CHECKS := check-floorplan check-scan-final check-clocks check-clocks-bad check-trunk check-trunk-bad check-four-state-final
+OWN_CHECKS := check-floorplan check-scan-final check-clocks check-clocks-bad check-trunk check-trunk-bad check-four-state-final \
+  check-resets check-count-bound
 
 signoff: finish
 	status=0; \

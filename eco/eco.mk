@@ -109,6 +109,7 @@ ECO_OWN_CHECKS := check-scan-final check-clocks check-clocks-bad check-trunk che
 signoff-eco: eco
 	status=0; \
 	$(MAKE) --no-print-directory check-eco-frozen-table check-eco-frozen-table-bad || status=1; \
+	$(MAKE) --no-print-directory check-resets-eco || status=1; \
 	cp $(RLW_BUILD)/reports/floorplan.txt $(ECO_BUILD)/reports/floorplan.txt; \
 	RLW_CHECK_DB=$(ECO_BUILD)/6_final.odb $(ECO_MAKE) check-floorplan || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \

@@ -128,6 +128,7 @@ signoff-125: grade-125
 	$(GRADE_MAKE) check-floorplan || status=1; \
 	for check in $(GRADE_FINAL_CHECKS); do $(GRADE_FINAL_MAKE) $$check || status=1; done; \
 	$(MAKE) --no-print-directory check-pins-125 check-pins-125-bad || status=1; \
+	$(MAKE) --no-print-directory check-resets-125 check-count-bound-125 || status=1; \
 	$(GRADE_SIGNOFF) --record || status=1; \
 	exit $$status
 
