@@ -90,7 +90,8 @@ A row is the sequence of beats up to and including the beat with
 ``s_axis_tlast`` high. A row holds at most 512 beats (1,024 runs). Beat 512
 of a row is taken as the row's last beat whether or not ``s_axis_tlast`` is
 high, and the beats that follow it, up to and including the next beat with
-``s_axis_tlast`` high, are accepted and discarded.
+``s_axis_tlast`` high, are accepted and discarded, at one a cycle, also
+while both row queues are full.
 
 The result is defined for any order of runs by section 5. Runs that arrive
 in ascending order and do not overlap, as the pattern fetch unit sends them,
@@ -126,9 +127,10 @@ Rows are warped only within a panel. Rows that arrive before a panel starts,
 or after its last row, wait in the row queues (and then on
 ``s_axis_tready``) until the next panel. ``STATUS.BUSY`` is high from the
 start until the last word of the panel's last row has been written into the
-pixel FIFO, and ``IRQ_STATUS.PANEL_DONE`` is set when it falls. A start
-while the engine is busy is acknowledged and ignored. A panel with
-``PANEL_ROWS`` of 0 ends at once.
+pixel FIFO, and ``IRQ_STATUS.PANEL_DONE`` is set when it falls. A STATUS
+read after the START write has completed reads BUSY 1 until the panel ends.
+A start while the engine is busy is acknowledged and ignored. A panel with
+``PANEL_ROWS`` of 0 ends at once and sets PANEL_DONE.
 
 When ``STATUS.BUSY`` reads 0, at most 259 words of the panel are still to
 be taken at the pixel port. Every such word sits in one of the places
@@ -235,14 +237,20 @@ rows in arrival order.
 
 An underrun is a ``pix_clk`` cycle in which ``pix_ready`` is high and
 ``pix_valid`` is low, after word 0 of a row has been transferred and before
-its word 511 has been. Underruns are counted in ``UNDERRUN_COUNT``, and
-every underrun sets ``IRQ_STATUS.UNDERRUN`` (section 7.2).
+its word 511 has been. A core reset ends the row at the port, so no underrun
+is counted until the next word 0 is transferred. Underruns are counted in
+``UNDERRUN_COUNT``, and every underrun sets ``IRQ_STATUS.UNDERRUN``
+(section 7.2), except one within 2 ``pix_clk`` plus 5 ``hclk`` cycles
+before a pixel reset, which may be lost with the count.
 
-The engine warps a full row of 2,048 edges with at most four transitions in
-each 64-pixel word in 512 ``core_clk`` cycles, and rows follow back to back.
-A word with more than four transitions costs one more cycle for each further
-four. The pixel FIFO holds 256 words, and when it is full the engine waits
-without loss.
+The engine warps a full row of 2,048 edges with at most four edges in each
+64-pixel word in 512 ``core_clk`` cycles, and rows follow back to back. A
+word takes one cycle, or, if more, at most one cycle for each group of
+edges retired together (section 5) that holds one of its transitions.
+Word 0 of a row can take one cycle more when a transition in word 511 of
+the row before belongs to a group other than the one retired at the end of
+that row. The pixel FIFO holds 256 words, and when it is full the engine
+waits without loss.
 
 7 AHB-Lite slave
 ================
@@ -254,27 +262,31 @@ The slave decodes a 4 KB window: registers below 0x800 and the mesh store
 from 0x800. A transfer is taken in an address phase with ``hsel``,
 ``htrans[1]`` and ``hready`` high. The data phases are as follows.
 
-============================== ========================================= ============
-Access                         Data phase                                Response
-============================== ========================================= ============
-IDLE or BUSY, or not selected  no wait state                             OKAY
-register read or write         one wait state                            OKAY
-CONTROL write with START set   wait states until the core takes it       OKAY
-mesh read or write             wait states until the core completes it   OKAY
-CONTROL or mesh, core in reset ERROR in two cycles                       ERROR
-============================== ========================================= ============
+============================================ ========================================= ============
+Access                                       Data phase                                Response
+============================================ ========================================= ============
+IDLE or BUSY, or not selected                no wait state                             OKAY
+register read or write                       one wait state                            OKAY
+CONTROL write with START set                 wait states until the core takes it       OKAY
+mesh read or write                           wait states until the core completes it   OKAY
+CONTROL write or mesh access, core in reset  ERROR in two cycles                       ERROR
+============================================ ========================================= ============
 
 An ERROR response drives ``hresp`` high with ``hreadyout`` low for one
 cycle, then with ``hreadyout`` high. Because the START bit arrives only with
 the write data, every CONTROL write whose address phase falls while the core
-is in reset, as the AHB slave sees it, gets ERROR, with START set or not. A
-core reset that begins after the address phase of a START or mesh access
-ends its wait states with the same ERROR. A register read returns the value after
-every earlier write, including a write in the data phase just before it.
-Register writes take all 32 bits of ``hwdata`` whatever ``hsize`` says.
-A mesh write changes only the byte lanes that ``hsize`` and ``haddr[1:0]``
-select, so a halfword write changes one node. A mesh read returns the whole
-word. ``hsize`` above a word is taken as a word.
+is in reset, as the AHB slave sees it, gets ERROR, with START set or not.
+A CONTROL write without START whose address phase precedes the core reset
+gets OKAY. A core reset that begins after the address phase of a START or
+mesh access ends its wait states with the same ERROR. A mesh write ended
+this way may or may not have been made, and no other node changes.
+
+A register read returns the value after every earlier write, including a
+write in the data phase just before it. Register writes take all 32 bits of
+``hwdata`` whatever ``hsize`` says. A mesh write changes only the byte
+lanes that ``hsize`` and ``haddr[1:0]`` select, so a halfword write changes
+one node. A mesh read returns the whole word. ``hsize`` above a word is
+taken as a word.
 
 The core serves the row interpolator ahead of the AHB slave, so a mesh
 access during a panel can wait up to about 150 ``core_clk`` cycles. Which
@@ -288,8 +300,9 @@ is held in its address phase until the slave can take it.
 7.2 Registers
 -------------
 
-The registers are 32 bits wide. Unlisted offsets below 0x800 read as 0 and
-ignore writes. Fields not listed read as 0.
+The registers are 32 bits wide and are decoded from ``haddr[11:2]``, so
+``haddr[1:0]`` is ignored. Unlisted offsets below 0x800 read as 0 and
+ignore writes. Fields not listed read as 0, and CONTROL reads as 0.
 
 ====== ================= ====== ============= ==============================================
 Offset Register          Access Reset         Fields
@@ -312,12 +325,17 @@ Offset Register          Access Reset         Fields
 ``IRQ_ENABLE``. An IRQ_STATUS bit that is set in the cycle in which it is
 written with 1 stays set.
 
+STATUS.BUSY and IRQ_STATUS.PANEL_DONE follow the write of a panel's last
+word into the pixel FIFO, IRQ_STATUS.ORDER_ERROR the write of the last word
+of the row in error, and UNDERRUN_COUNT and IRQ_STATUS.UNDERRUN the
+underrun, each within 2 cycles of the clock of that event plus 7 ``hclk``
+cycles.
+
 UNDERRUN_COUNT gives the number of underruns since the pixel reset as
-``hclk`` samples it, which can lag the pixel domain by a few cycles. Once
-65,535 or more underruns have been counted, the register reads 65,535 until
-the next pixel reset. Each change of the sampled count sets
-IRQ_STATUS.UNDERRUN, also after the register reads 65,535, so an underrun
-that follows a clear of the bit sets it again.
+``hclk`` samples it. Once 65,535 or more underruns have been counted, the
+register reads 65,535 until the next pixel reset. Each change of the
+sampled count sets IRQ_STATUS.UNDERRUN, also after the register reads
+65,535, so an underrun that follows a clear of the bit sets it again.
 
 7.3 Revisions
 -------------
@@ -378,14 +396,19 @@ core_rst_n    The row queues, tables, warp pipeline and panel are cleared and BU
               mesh accesses get ERROR while the core is in reset, as seen by the AHB slave.
 pix_rst_n     The pixel output buffer and the underrun count are cleared and ``pix_valid``
               is low. UNDERRUN_COUNT reads 0 again, also after it has read 65,535. The pixel
-              FIFO is emptied on both sides. The engine then drops the words of the row it
-              is writing, and writes again from word 0 of its next row, so row starts stay
-              aligned. No UNDERRUN is set by the count's reset.
+              FIFO is emptied on both sides. The words of every row whose word 0 the engine
+              writes before the reset ends in the core domain, two ``core_clk`` cycles after
+              ``pix_rst_n`` rises, are dropped, and the port goes on with word 0 of the next
+              row. Dropped rows count as rows of their panel, and BUSY falls and PANEL_DONE
+              is set when the panel's last row has been dropped. No UNDERRUN is set by the
+              count's reset.
 hresetn       The registers, the AHB slave and ``irq`` are cleared. UNDERRUN_COUNT, a reading
               of 65,535 included, and STATUS.BUSY are kept, because their synchronizers are
               cleared only by the pixel and core resets. A running panel goes on with its
-              captured settings. A mesh write in progress may or may not be made. No reset
-              makes a phantom request or acknowledge.
+              captured settings. A START in its wait states may or may not start a panel,
+              which then uses the settings written before the reset. A mesh write in
+              progress may or may not be made. No reset makes a phantom request or
+              acknowledge.
 ============= ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -397,10 +420,13 @@ the core is in reset.
 ------------------
 
 Each reset must be held low for at least 60 ns in functional mode, which is
-three cycles of ``hclk``, the slowest clock. Assertion clears every flop of
+three cycles of ``hclk``, the slowest clock. Assertion clears the state of
 the domains that a reset reaches at once, and the three cycles leave the
-synchronizers of the carried copies two sampling edges of margin. The
-resets may be asserted together, in any order and at any time.
+synchronizers of the carried copies two sampling edges of margin. Two parts
+follow at the next ``core_clk`` edges instead, so that the mesh is kept:
+the mesh store's write path, which makes or drops a write in progress, and
+the pixel FIFO's room flag after a pixel reset. The resets may be asserted
+together, in any order and at any time.
 
 10 Test mode
 ============

@@ -136,12 +136,16 @@ spare. The throughput run gives 512 cycles per row with 16 slots.
 2.4 Throughput
 --------------
 
-The word builder makes one 64-pixel word per cycle while a word has at most
-four transitions. A full row of 2,048 edges then takes 512 cycles, or
-4.45 us at 115 MHz, against the 5.12 us in which the modulator reads 512
-words at 100 MHz, a margin of 13%. The queues hand over in one cycle and
-the word builder starts the next row in the cycle after word 511, so rows
-follow with no idle cycle.
+The merge passes the transitions of each group of edges that the window
+retires together to the word builder as one slot. The word builder
+completes a word when it meets a transition beyond it, and in the same
+cycle takes in that slot's transitions for the next word. A full row of
+2,048 edges with at most four edges in each 64-pixel word has one group in
+each word and takes 512 cycles, or 4.45 us at 115 MHz, against the 5.12 us
+in which the modulator reads 512 words at 100 MHz, a margin of 13%. The
+queues hand over in one cycle and the word builder starts the next row in
+the cycle after word 511, so full rows follow with no idle cycle. The cost
+of denser words is given in the Interface document, section 6.
 
 2.5 Row interpolation
 ---------------------
@@ -226,11 +230,46 @@ h_pix_rst_n       pix_rst_n in hclk         underrun count sampling and its wrap
 In ``test_mode`` every synchronized reset is bypassed by its reset port.
 Each reset's minimum length is 60 ns, as the Interface document states.
 
+A reset clears its flops at once, on paths of different delay, so a flop
+that it does not clear must not take their outputs while it is clocked.
+Where a flop or SRAM pin takes such an output, one of the schemes below
+applies, and the reset crossing check of the synthesized netlist holds
+each case to a written reason. Every reset reaches its flops within the
+crossing bound, which is below one ``core_clk`` period, so a flop cleared
+at once is cleared before the next edge that samples it.
+
+=========================== ========================== ===========================================
+Scheme                      Where                      Why it is safe
+=========================== ========================== ===========================================
+one flop takes it           room flag, ``core_ok``,    only one bit can differ, and every
+                            ``ack_taken``, BUSY and    decision reads that flop
+                            status steps, mesh gate
+                            enable, write issue flops
+copy, then commit           panel settings copy and    the panel or write starts from one flop
+                            ``panel_commit``, mesh     a cycle later, only if the request is
+                            access fields and          still pending, which a reset near the
+                            ``write_go``               copy has cleared by then
+no reset, held              mesh SRAM write pins,      the pins change only after a
+                            access fields, mesh read   ``core_clk`` edge, and are held while
+                            word                       they are used
+contents discarded          row queue and pixel FIFO   the reset empties the memory, so every
+                            SRAMs, queue and raster    word is written again before it is read
+                            gates
+read only                   mesh SRAM address and      with the write pin low a changing pin
+                            enable outside a write     gives only a read
+=========================== ========================== ===========================================
+
+Two cases rest on weaker reasons. An UNDERRUN_COUNT read whose data phase
+meets a pixel reset can return a mix of the old count and 0, since the
+read data register is not cleared by that reset. The mesh read word and
+the panel settings copy can be loaded with a mix, and are then never used.
+
 4.3 Crossings
 -------------
 
 Every crossing has a ``set_max_delay -ignore_clock_latency`` of at most
-8.6 ns and a hold false path.
+8.6 ns and a hold false path. The order error count has its own bound,
+below.
 
 ============= ========= ======================================== ===================
 From          To        Signal                                   Scheme
@@ -285,6 +324,22 @@ between the two samples, and every such wrap gives one, since 3 is far
 below 65,536. The argument holds while T_h + D is at most 65,535 T_p,
 that is for an ``hclk`` period of up to about 65,534 ``pix_clk`` periods,
 and the clocks at their specified periods meet it by a wide margin.
+
+The order error count is a two-bit Gray count in the core domain. It steps
+once in each ``core_clk`` cycle with an order error, so four steps bring it
+back to the value that ``hclk`` saw last, and it must make at most three
+between two samples. By the argument above, two samples are apart by the
+steps made in T_h + D, so D must be at most 3 T_c - T_h. The constraints
+set D to 3 T_c - T_h less 0.5 ns, rounded down to 0.1 ns.
+
+========================================= ========== ==========
+Term                                      115 MHz    125 MHz
+========================================= ========== ==========
+``core_clk`` period, T_c                  8.695 ns   8.0 ns
+3 T_c - T_h                               6.085 ns   4.0 ns
+maximum delay of the count's crossing, D  5.5 ns     3.5 ns
+steps in the window at most               3          3
+========================================= ========== ==========
 
 4.4 Insertion budget
 --------------------
