@@ -139,7 +139,7 @@ PROOFS = {
         "depth": 4,
         "bad_depth": 24,
     },
-    "104": {
+    "105": {
         "title": "rasterizer, row_done_toggle never reset",
         "module": "rlw_rasterizer",
         "mutation": raster_toggle_unreset,

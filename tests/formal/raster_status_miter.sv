@@ -34,6 +34,7 @@ module raster_status_miter
   input  logic [5:0]             mesh_rows_reg,
   input  logic                   busy_echo,
   input  logic                   mesh_read_enable,
+  input  logic                   mesh_read_next,
   input  logic [8:0]             mesh_read_address,
   input  logic                   order_error_toggle
 );
@@ -109,6 +110,7 @@ module raster_status_miter
     .busy               (gold.busy),
     .order_error_gray   (gold.order_error_gray),
     .mesh_read_enable   (mesh_read_enable),
+    .mesh_read_next     (mesh_read_next),
     .mesh_read_address  (mesh_read_address),
     .mesh_read_data     (gold.mesh_read_data),
     .mesh_read_valid    (gold.mesh_read_valid),
@@ -167,6 +169,7 @@ module raster_status_miter
     .busy               (mutant.busy),
     .order_error_gray   (mutant.order_error_gray),
     .mesh_read_enable   (mesh_read_enable),
+    .mesh_read_next     (mesh_read_next),
     .mesh_read_address  (mesh_read_address),
     .mesh_read_data     (mutant.mesh_read_data),
     .mesh_read_valid    (mutant.mesh_read_valid),
@@ -209,6 +212,8 @@ module raster_status_miter
     logic [31:0]              access_data;
     logic [3:0]               access_lanes;
     logic                     access_pending;
+    logic                     write_armed;
+    logic                     write_go;
     logic                     read_stage1;
     logic                     read_stage2;
     logic [31:0]              ack_data;
@@ -217,6 +222,8 @@ module raster_status_miter
     logic                     mesh_read_valid;
     logic [1:0]               echo_sync;
     logic                     start_pending;
+    logic                     accept_taken;
+    logic                     panel_commit;
     logic                     ack_toggle;
     logic                     panel_toggle;
     logic [15:0]              panel_rows;
@@ -257,6 +264,8 @@ module raster_status_miter
     assign side.access_data         = mesh.access_data; \
     assign side.access_lanes        = mesh.access_lanes; \
     assign side.access_pending      = mesh.access_pending; \
+    assign side.write_armed         = mesh.write_armed; \
+    assign side.write_go            = mesh.write_go; \
     assign side.read_stage1         = mesh.read_stage1; \
     assign side.read_stage2         = mesh.read_stage2; \
     assign side.ack_data            = mesh.ack_data; \
@@ -265,6 +274,8 @@ module raster_status_miter
     assign side.mesh_read_valid     = mesh.mesh_read_valid; \
     assign side.echo_sync           = {mesh.u_echo_sync.stage1, mesh.u_echo_sync.stage2}; \
     assign side.start_pending       = mesh.start_pending; \
+    assign side.accept_taken        = mesh.accept_taken; \
+    assign side.panel_commit        = mesh.panel_commit; \
     assign side.ack_toggle          = mesh.ack_toggle; \
     assign side.panel_toggle        = mesh.panel_toggle; \
     assign side.panel_rows          = mesh.panel_rows; \
