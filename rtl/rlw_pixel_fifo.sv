@@ -71,11 +71,17 @@ module rlw_pixel_fifo
   logic                         dropping;
   logic                         write_accept;
   logic [POINTER_BITS-1:0]      write_pointer;
-  logic [POINTER_BITS-1:0]      write_gray;
+  logic [POINTER_BITS-2:0]      write_gray;
+  logic [POINTER_BITS-1:0]      write_gray_code;
   logic [POINTER_BITS-1:0]      write_pointer_next;
 
   assign write_accept       = write_valid & (~dropping | write_first);
   assign write_pointer_next = write_pointer + 1'b1;
+
+  // The Gray top bit equals the binary top bit, so the pointer's own flop
+  // gives it. Two equal flops would be merged by synthesis in either
+  // direction, differently in builds of different RTL.
+  assign write_gray_code    = {write_pointer[POINTER_BITS-1], write_gray};
 
   always_ff @(posedge raster_clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
@@ -88,7 +94,7 @@ module rlw_pixel_fifo
       end
       if (write_accept) begin
         write_pointer <= write_pointer_next;
-        write_gray    <= pointer_gray(write_pointer_next);
+        write_gray    <= (POINTER_BITS-1)'(pointer_gray(write_pointer_next));
       end
     end
   end
@@ -97,8 +103,10 @@ module rlw_pixel_fifo
   // Room, on the ungated core clock
   // --------------------------------------------------------------------------
 
-  logic [POINTER_BITS-1:0]      read_gray;
+  logic [POINTER_BITS-2:0]      read_gray;
+  logic [POINTER_BITS-1:0]      read_gray_code;
   logic [POINTER_BITS-1:0]      read_gray_core;
+
   logic [POINTER_BITS-1:0]      words_used;
 
   rlw_sync #(
@@ -106,7 +114,7 @@ module rlw_pixel_fifo
   ) u_read_pointer_sync (
     .clk         (core_clk),
     .rst_n       (core_side_rst_n),
-    .async_in    (read_gray),
+    .async_in    (read_gray_code),
     .sync_out    (read_gray_core)
   );
 
@@ -168,11 +176,12 @@ module rlw_pixel_fifo
   ) u_write_pointer_sync (
     .clk         (pix_clk),
     .rst_n       (pix_side_rst_n),
-    .async_in    (write_gray),
+    .async_in    (write_gray_code),
     .sync_out    (write_gray_pix)
   );
 
-  assign fifo_empty        = read_gray == write_gray_pix;
+  assign read_gray_code    = {read_pointer[POINTER_BITS-1], read_gray};
+  assign fifo_empty        = read_gray_code == write_gray_pix;
   assign read_pointer_next = read_pointer + 1'b1;
 
   // Words in the port register, the spare register, the capture register
@@ -202,7 +211,7 @@ module rlw_pixel_fifo
       read_pending <= read_now;
       if (read_now) begin
         read_pointer  <= read_pointer_next;
-        read_gray     <= pointer_gray(read_pointer_next);
+        read_gray     <= (POINTER_BITS-1)'(pointer_gray(read_pointer_next));
         pending_first <= read_pointer == '0;
         pending_last  <= &read_pointer;
       end

@@ -31,13 +31,13 @@ reason = "the slave takes NONSEQ and SEQ transfers alike, so only htrans[1] is d
 # ------------------------------------------------------------------ crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pixel_fifo.write_gray"]
-reason = "pixel FIFO write pointer, Gray coded, core_clk to pix_clk"
+from   = ["u_pixel_fifo.write_gray", "u_pixel_fifo.write_pointer[8]"]
+reason = "pixel FIFO write pointer, Gray coded, core_clk to pix_clk; the Gray top bit is the binary pointer's top bit"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_pixel_fifo.read_gray", "u_pixel_fifo.read_pointer[8]"]
-reason = "pixel FIFO read pointer, Gray coded, pix_clk to core_clk; synthesis merges the Gray top bit with the equal top bit of the binary pointer"
+reason = "pixel FIFO read pointer, Gray coded, pix_clk to core_clk; the Gray top bit is the binary pointer's top bit"
 
 [[crossing]]
 scheme = "synchroniser"
