@@ -8,7 +8,7 @@ file mkdir $report_dir
 
 # ------------------------------------------------------------------ read
 source flow/corners.tcl
-read_stage $build_dir/5_2_eco.odb {slow fast}
+read_stage [from_env RLW_FINISH_IN $build_dir/5_2_eco.odb] {slow fast}
 
 # ------------------------------------------------------------------ supplies
 # Fill cells and antenna diodes came after the grid, so every supply pin is

@@ -44,6 +44,8 @@ INPUTS_clock_balance := flow/clock_balance.tcl flow/corners.tcl flow/route_setup
 INPUTS_global_route  := flow/global_route.tcl flow/corners.tcl flow/route_setup.tcl flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_route         := flow/route.tcl flow/corners.tcl flow/route_setup.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_eco           := flow/eco.tcl flow/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_rounds        := flow/repair_rounds.tcl flow/eco_lib.tcl eco/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl \
+  flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_finish        := flow/finish.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 
 .PHONY: FORCE
@@ -88,9 +90,15 @@ $(RLW_BUILD)/5_route.odb: $(RLW_BUILD)/5_1_grt.odb $(STAMPS)/route.sha256
 $(RLW_BUILD)/5_2_eco.odb: $(RLW_BUILD)/5_route.odb $(STAMPS)/eco.sha256
 	$(OPENROAD) -log $(FLOW_LOGS)/5_2_eco.log flow/eco.tcl
 
+# Repair rounds on the routed database, until slew, load and fanout are
+# clean on its extraction.
+$(RLW_BUILD)/5_3_rounds.odb: $(RLW_BUILD)/5_2_eco.odb $(STAMPS)/rounds.sha256
+	RLW_ROUNDS_IN=$(RLW_BUILD)/5_2_eco.odb RLW_ROUNDS_OUT=$@ \
+	  $(OPENROAD) -log $(FLOW_LOGS)/5_3_rounds.log flow/repair_rounds.tcl
+
 # ------------------------------------------------------------------ final database and GDS
-$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final_slow.spef &: $(RLW_BUILD)/5_2_eco.odb $(STAMPS)/finish.sha256
-	$(OPENROAD) -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
+$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final_slow.spef &: $(RLW_BUILD)/5_3_rounds.odb $(STAMPS)/finish.sha256
+	RLW_FINISH_IN=$(RLW_BUILD)/5_3_rounds.odb $(OPENROAD) -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # ------------------------------------------------------------------ clock report
 check-clocks: $(RLW_BUILD)/6_final.odb

@@ -59,7 +59,7 @@ grade-125: grade-source
 # extraction after it still held three electrical misses (run signoff-11:
 # one SRAM data input's slew, two FIFO SRAM outputs' load), so the grade
 # runs repair rounds on the routed database until nothing is left
-# (grade125/repair.tcl: revision 2's rounds with design repair only), on a
+# (flow/repair_rounds.tcl: revision 2's rounds with design repair only), on a
 # copy of the ECO stage's database in a folder of its own, where the flow's
 # finish stage then writes the grade's final database, DEF, GDS, netlists
 # and SPEFs. The rounds add no flop, so the scan order of placement stands.
@@ -69,7 +69,7 @@ GRADE_FINAL_ENV := RLW_BUILD=$(GRADE_FINAL) RLW_DESIGN_JSON=$(GRADE_SOURCE)/desi
 GRADE_FINAL_MAKE := $(MAKE) --no-print-directory $(GRADE_FINAL_ENV) \
   -o $(GRADE_FINAL)/6_final.odb -o $(GRADE_FINAL)/6_final.gds -o $(GRADE_FINAL)/6_final_slow.spef
 
-INPUTS_grade_rounds := grade125/repair.tcl eco/eco_lib.tcl flow/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl \
+INPUTS_grade_rounds := flow/repair_rounds.tcl eco/eco_lib.tcl flow/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl \
   flow/electrical.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_HOOKS) $(FLOW_SDC)
 INPUTS_grade_finish := flow/finish.tcl flow/corners.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_HOOKS) $(FLOW_SDC)
 
@@ -77,7 +77,7 @@ $(GRADE_FINAL)/5_2_eco.odb: $(GRADE_BUILD)/5_2_eco.odb $(GRADE_STAMPS)/grade_rou
 	mkdir -p $(GRADE_FINAL)/logs $(GRADE_FINAL)/reports
 	cp $(GRADE_BUILD)/5_2_eco.odb $(GRADE_FINAL)/eco_2_route.odb
 	cp $(GRADE_BUILD)/reports/scan_order.txt $(GRADE_FINAL)/reports/scan_order.txt
-	$(GRADE_FINAL_ENV) $(OPENROAD) -log $(GRADE_FINAL)/logs/repair_rounds.log grade125/repair.tcl
+	$(GRADE_FINAL_ENV) $(OPENROAD) -log $(GRADE_FINAL)/logs/repair_rounds.log flow/repair_rounds.tcl
 
 $(GRADE_FINAL)/6_final.odb $(GRADE_FINAL)/6_final.gds $(GRADE_FINAL)/6_final_slow.spef &: $(GRADE_FINAL)/5_2_eco.odb $(GRADE_STAMPS)/grade_finish.sha256
 	$(GRADE_FINAL_ENV) $(OPENROAD) -log $(GRADE_FINAL)/logs/6_finish.log flow/finish.tcl

@@ -1,18 +1,19 @@
 # ==============================================================================
-# repair.tcl : repair rounds of the 125 MHz grade on its routed database
+# repair_rounds.tcl : slew and load repair rounds on a routed database
 # ==============================================================================
 
-# The rounds of revision 2's repair stage (eco/repair.tcl), with design
-# repair and a buffer at each pin still over its limit in each round. The flow's ECO stage met setup and hold on the
-# grade (+0.064 and +0.033 ns on its extraction) and left one slew and two
-# load misses (run signoff-11). Revision 2's round, which also repairs hold
-# to a 0.05 ns margin, stopped in its second design repair with RSZ-0074 on
-# a net beside a new hold buffer; the 115 MHz grade's ECO stage met the same
-# error on a second round. A round here extracts the routed database in a
-# session of its own, stops when setup, hold, slew, load and fanout are all
-# clean, and otherwise repairs slew and load, buffers the pins that design
-# repair leaves, legalizes only the changed cells and routes again the
-# touched nets and the trunk.
+# Revision 2's rounds (eco/repair.tcl) with design repair only, and a buffer
+# at each pin still over its limit in each round. The flow's ECO stage runs
+# one round, and a second round of it stopped in design repair with RSZ-0074
+# on a net beside a new hold buffer, so single misses were left: one SRAM
+# data input's slew and two FIFO SRAM outputs' load on the 125 MHz grade
+# (run signoff-11), a capture flop's load by 1.1 fF on the base (run
+# signoff-14). A round extracts the routed database in a session of its own,
+# stops when setup, hold, slew, load and fanout are all clean, and otherwise
+# repairs slew and load, buffers the pins that design repair leaves,
+# legalizes only the changed cells and routes again the touched nets and the
+# trunk. The input and output databases come from the environment, so the
+# base runs the rounds as a stage of its own and the grade in a folder.
 
 source flow/settings.tcl
 set_thread_count $thread_count
@@ -24,7 +25,8 @@ source flow/route_setup.tcl
 source flow/electrical.tcl
 source flow/eco_lib.tcl
 source eco/eco_lib.tcl
-set database $build_dir/eco_2_route.odb
+set database [from_env RLW_ROUNDS_IN  $build_dir/eco_2_route.odb]
+set output   [from_env RLW_ROUNDS_OUT $build_dir/5_2_eco.odb]
 read_stage $database {slow fast}
 route_layers
 
@@ -161,7 +163,7 @@ for {set round 1} {$round <= $rounds_limit} {incr round} {
   write_db $database
 }
 
-write_db $build_dir/5_2_eco.odb
+write_db $output
 
 lappend summary [format "stage %.1f minutes" [expr {([clock seconds] - $stage_start) / 60.0}]]
 write_lines $report_dir/repair_rounds.txt $summary
