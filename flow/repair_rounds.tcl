@@ -96,7 +96,12 @@ proc pin_buffers {} {
   foreach name [violating_pins] {
     set name [string map {\\ ""} $name]
     set slash [string last / $name]
-    set inst  [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst      [$::block findInst $inst_name]
+    # The database keeps register bit names with escaped brackets.
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       puts "pin buffer: $name left, no instance"
       continue
