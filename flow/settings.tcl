@@ -290,8 +290,11 @@ set tree_balance_window 0.05
 set tree_max_pads       12
 
 # A tree group that spans a gap wider than tree_split_gap is split at it
-# when this is 1; at 0, only groups that are divided further are.
-set tree_split_groups   0
+# when this is 1; at 0, only groups that are divided further are. The
+# queue capture registers sit beside both queue pairs, so one group of them
+# spans the hard blockage between the pairs, and its far leaves came 0.33 ns
+# late on the routed base (core_clk insertion 2.732 ns, run signoff-14).
+set tree_split_groups   1
 
 set cts_setup_margin    0.0
 set cts_hold_margin     0.05
