@@ -48,7 +48,8 @@ foreach command $exception_commands {
 
 # ------------------------------------------------------------------ reasons
 # The reason of an exception is the comment right above it in the mode's
-# own constraints. Statements and calls are paired in file order.
+# own constraints, where a variable that the exception reads may be set
+# between the two. Statements and calls are paired in file order.
 set handle [open $mode_sdc]
 set source_lines [split [read $handle] \n]
 close $handle
@@ -62,6 +63,8 @@ foreach line $source_lines {
     set comment {}
   } elseif {[string index $line 0] eq "#"} {
     lappend comment $line
+  } elseif {[regexp {^set \S+ } $line] && [llength $comment]} {
+    continue
   } elseif {[lindex [split [string trim $line]] 0] in $exception_commands} {
     if {![llength $comment]} {
       error "$mode_sdc: no reason above '$line'"
