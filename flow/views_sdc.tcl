@@ -125,7 +125,8 @@ proc written_key {statement} {
       set option $word
     } elseif {[string match -* $word] && ![string is double -strict $word]} {
       dict lappend key flags $word
-    } elseif {[regexp {^\[get_\w+ \{?([^\}\]]*)\}?\]$} $word -> name]} {
+    } elseif {[regexp {^\[get_\w+ \{([^\}]*)\}\]$} $word -> name]
+              || [regexp {^\[get_\w+ ([^\]\s]+)\]$} $word -> name]} {
       set objects [dict get $key objects]
       dict lappend objects $option $name
       dict set key objects $objects
