@@ -46,6 +46,8 @@ INPUTS_route         := flow/route.tcl flow/corners.tcl flow/route_setup.tcl $(F
 INPUTS_eco           := flow/eco.tcl flow/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_rounds        := flow/repair_rounds.tcl flow/eco_lib.tcl eco/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl \
   flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+INPUTS_skew          := flow/skew_pads.tcl flow/eco_lib.tcl eco/eco_lib.tcl flow/corners.tcl flow/route_setup.tcl \
+  flow/electrical.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 INPUTS_finish        := flow/finish.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 
 .PHONY: FORCE
@@ -96,9 +98,15 @@ $(RLW_BUILD)/5_3_rounds.odb: $(RLW_BUILD)/5_2_eco.odb $(STAMPS)/rounds.sha256
 	RLW_ROUNDS_IN=$(RLW_BUILD)/5_2_eco.odb RLW_ROUNDS_OUT=$@ \
 	  $(OPENROAD) -log $(FLOW_LOGS)/5_3_rounds.log flow/repair_rounds.tcl
 
+# Pads in front of core_clk sinks that arrive earlier than the skew limit
+# allows, on the routed database.
+$(RLW_BUILD)/5_4_skew.odb: $(RLW_BUILD)/5_3_rounds.odb $(STAMPS)/skew.sha256
+	RLW_SKEW_IN=$(RLW_BUILD)/5_3_rounds.odb RLW_SKEW_OUT=$@ \
+	  $(OPENROAD) -log $(FLOW_LOGS)/5_4_skew.log flow/skew_pads.tcl
+
 # ------------------------------------------------------------------ final database and GDS
-$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final_slow.spef &: $(RLW_BUILD)/5_3_rounds.odb $(STAMPS)/finish.sha256
-	RLW_FINISH_IN=$(RLW_BUILD)/5_3_rounds.odb $(OPENROAD) -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
+$(RLW_BUILD)/6_final.odb $(RLW_BUILD)/6_final.gds $(RLW_BUILD)/6_final_slow.spef &: $(RLW_BUILD)/5_4_skew.odb $(STAMPS)/finish.sha256
+	RLW_FINISH_IN=$(RLW_BUILD)/5_4_skew.odb $(OPENROAD) -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # ------------------------------------------------------------------ clock report
 check-clocks: $(RLW_BUILD)/6_final.odb
