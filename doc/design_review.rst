@@ -153,3 +153,47 @@ G4   A later capture clock gains the read path what it costs  low      Only the 
                                                                        the capture registers stay on the register tree; tree        signoff-12's timing reports
                                                                        groups that span a strip are split
 ==== ======================================================== ======== ============================================================ ==============================
+
+5 Reset crossings
+=================
+
+A reset clears its flops at once, on paths of different delay, so every
+flop or SRAM pin that takes the output of a flop that a reset clears must
+be cleared by it too, or take that output through one flop, or hold the
+value near its capturing edge (Specification, section 4.2). Five faults
+were found against that rule, each shown by the cycle in which the reset
+must arrive. The cases are shared by all three builds. The netlist check
+(``make check-resets``, revision 2's and the grade's netlists by
+``check-resets-eco`` and ``check-resets-125``) fails on the design of
+commit 70c36b2 with each of the first four cases among its 148 crossing
+groups, and passes on the mended design, every remaining crossing waived
+with its reason (runs/reset_crossings.rst).
+
+==== ======================================================== ======== ============================================================ ==============================
+Case Failing case                                             Severity Fix                                                          Covered by
+==== ======================================================== ======== ============================================================ ==============================
+X1   A pixel reset in the cycle in which the room flag falls  high     The room flag clears with the core reset alone, so it        check-resets (rasterizer from
+     clears the flag between edges, and the rasterizer's               changes only at an edge, and the rasterizer reads only it    fifo_room before, one flop
+     registers take it on paths of different length: credit                                                                         after), bench reset_pix
+     and read state disagree, rows are lost or the engine
+     hangs
+X2   An hresetn just before the edge that takes a START       high     The settings are copied at the accept and the panel starts   check-resets (busy, rows_left
+     clears start_pending and the settings at once: busy               from one commit flop a cycle later, only if the start is     and the copy before; the
+     without a panel (hang), a panel with BUSY 0, or settings          still pending; rows_left loads from the copy                 commit flop after), bench
+     partly at their reset values                                                                                                   reset_ahb
+X3   A core reset or hresetn between the mesh gate's edge and high     The SRAM's write pins come from flops without a reset, a     check-resets (the SRAM pins
+     the SRAM's clock pin changes address, data and enable             write is armed and issued a cycle later only if still        before; read pins only,
+     inside the macro's window: a write at another node                pending, and the mesh gate's enable has no reset             waived, after), bench
+                                                                                                                                    reset_core and reset_ahb
+X4   A core reset before an hclk edge in the wait states      medium   core_ok and ack_taken each sample one crossing, and an       check-resets (phase, hresp,
+     clears h_core_rst_n and the acknowledge link: OKAY for a          acknowledge is answered after core_ok is sampled again       hreadyout before; one flop
+     discarded write, or a one-cycle ERROR                                                                                          each after), bench reset_core
+X5   The crossing bound lets the order error count move four  low      The count's crossing has its own bound, 3 core periods less  check-count-bound, -125, and
+     steps between two hclk samples, so four error cycles can          20 ns less 0.5 ns: 5.5 ns, and 3.5 ns at 125 MHz             -bad (8.6 ns gives four steps)
+     go unseen
+==== ======================================================== ======== ============================================================ ==============================
+
+No timing simulation sweeps a reset across a capturing edge. Three of the
+waived crossings rest on a value that a reset can mix but that is then
+never used, and an UNDERRUN_COUNT read that meets a pixel reset can return
+a mix of the old count and 0.

@@ -10,9 +10,10 @@ Run-Length Warp Engine: Integration Notes
 =======
 
 ``rlw_engine`` is one flat hard block on IHP SG13G2 with seven SRAM macros,
-a die of 2,039.04 x 1,364.58 um and 247 pins. Figures come from run
-signoff-6, which passed sign-off in both modes at every corner
-(runs/signoff_6.rst).
+a die of 2,039.04 x 1,364.58 um and 247 pins. Figures come from the base
+of run signoff-14, which passed sign-off in both modes at every corner
+(runs/reset_crossings.rst). Its core_clk skew misses the block's own
+0.6 ns target by 0.048 ns (section 9).
 
 2 Pins
 ======
@@ -56,12 +57,12 @@ with the 5% derate.
 =========== ================================ ============== ============== ==============
 Clock       Latency                          Slow (ns)      Typical (ns)   Fast (ns)
 =========== ================================ ============== ============== ==============
-core_clk    insertion, 4,907 sinks           2.038-2.553    1.295-1.642    0.860-1.126
-core_clk    port register mean               2.197          1.403          0.953
-pix_clk     insertion, 262 sinks             1.283-1.467    0.808-0.939    0.528-0.644
-pix_clk     port register mean               1.313          0.824          0.542
-hclk        insertion, 240 sinks             0.755-0.863    0.477-0.541    0.315-0.360
-hclk        port register mean               0.760          0.477          0.318
+core_clk    insertion, 4,911 sinks           1.879-2.527    1.194-1.642    0.812-1.124
+core_clk    port register mean               2.184          1.388          0.938
+pix_clk     insertion, 262 sinks             1.247-1.416    0.804-0.892    0.530-0.611
+pix_clk     port register mean               1.288          0.809          0.532
+hclk        insertion, 248 sinks             0.808-0.902    0.508-0.567    0.339-0.375
+hclk        port register mean               0.819          0.514          0.342
 =========== ================================ ============== ============== ==============
 
 The block was closed to the port budgets below in functional mode. Every
@@ -100,15 +101,15 @@ shift.
 
 Every flop is a scan flop. Each chain shifts on its own clock pin at up to
 25 MHz, with ``scan_en`` and ``test_mode`` both high, and no chain crosses a
-clock. The chains of run signoff-6 are listed below. Chain order is in
+clock. The chains of run signoff-14 are listed below. Chain order is in
 ``build/rlw_engine/reports/scan_chains.txt``.
 
 ======= ======================== ========== =======
 Chain   Ports                    Clock      Flops
 ======= ======================== ========== =======
-0 to 5  scan_in[i], scan_out[i]  core_clk   816, 816, 816, 816, 816, 816
+0 to 5  scan_in[i], scan_out[i]  core_clk   817, 816, 817, 817, 816, 817
 6       scan_in[6], scan_out[6]  pix_clk    260
-7       scan_in[7], scan_out[7]  hclk       240
+7       scan_in[7], scan_out[7]  hclk       248
 ======= ======================== ========== =======
 
 6 Power
@@ -123,8 +124,8 @@ supply pins, VDDARRAY included.
 The static IR-drop limit is 3% per rail for the block, measured from its
 own TopMetal1 pins with ideal supplies. The chip's grid drop to those pins
 adds to it and must fit in the chip's own share. The worst rail of run
-signoff-6 drops 0.170% (VSS, 2.04 mV) on the typical workload activity,
-and VDD 0.091%.
+signoff-14 drops 0.145% (VSS, 1.73 mV) on the typical workload activity,
+and VDD 0.078%.
 
 The block carries no metal fill, and its DRC does not judge density, so
 density must be checked by the chip after its own fill.
@@ -140,7 +141,7 @@ Their models and the figures that rest on them are listed below.
 Model               Used for                            Standing of the figures
 =================== =================================== ============================================
 Liberty timing      setup and hold at every corner      the kit's slow, typical and fast views
-Liberty power       power (23.61 mW)                    estimate, typical corner only
+Liberty power       power (23.07 mW)                    estimate, typical corner only
 Liberty power       static IR drop (section 6)          estimate, rests on the power above
 LEF                 placement, routing, abstract view   abstract of the macro
 GDS                 layout view                         not checked inside by DRC or LVS
@@ -173,34 +174,38 @@ clock-to-output and hides hold misses at the chip.
 9 Closure and open risks
 ========================
 
-Setup, hold, the electrical limits and the clock targets are met in run
-signoff-6. The figures of the first sign-off run and of the signed-off run
-are listed below against their limits.
+Setup, hold and the electrical limits are met in run signoff-14, and so
+are the clock targets but one: core_clk skew is 0.648 ns against the
+block's 0.6 ns, since two lane flops on a leaf of their own arrive at
+1.879 ns while the next sink arrives at 2.009 ns. The figures of the first
+sign-off run and of run signoff-14 are listed below against their limits.
 
 =============================================== =================== ===================
-Figure                                          signoff-1           signoff-6
+Figure                                          signoff-1           signoff-14
 =============================================== =================== ===================
-setup slack, func, slow corner (at least 0)     -0.577 ns           +0.630 ns
-hold slack, fast corner (at least 0)            +0.023 ns           +0.041 ns
-``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.553 ns
+setup slack, func, slow corner (at least 0)     -0.577 ns           +0.587 ns
+hold slack, fast corner (at least 0)            +0.023 ns           +0.038 ns
+``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.527 ns
+``core_clk`` skew (at most 0.6 ns)              .                   0.648 ns
 slew violations, slow corner                    40 pins             0 pins
 load violations, slow corner                    39 pins             0 pins
 queue capture flop load (at most 300 fF)        372 fF              within the limit
 =============================================== =================== ===================
 
-Hold is the thinnest margin: 41 ps at the fast corner, at a pixel FIFO
-SRAM's address inputs from the FIFO's write pointer. Those paths lie inside the
-block, but a chip that adds on-chip variation beyond the block's 5% derate
-should time them flat. Density and the insides of the SRAMs are left to
-the chip's checks (sections 6 and 7).
+Hold is the thinnest margin: 38 ps at the fast corner, at a pixel FIFO
+SRAM's data inputs from the rasterizer's word register. Those paths lie
+inside the block, but a chip that adds on-chip variation beyond the
+block's 5% derate should time them flat. Density and the insides of the
+SRAMs are left to the chip's checks (sections 6 and 7).
 
 10 Revision 2
 =============
 
-Revision 2 (release 1.2) is made as an ECO on the release 1.1 database, and
-the chip sees the same block at its pins: the ports, their shapes and
+Revision 2 is made as an ECO on revision 1's database (both are in release
+1.4, as they were in releases 1.1 and 1.2), and the chip sees the same
+block at its pins: the ports, their shapes and
 order, the outline, the supply grid and the clock trunk are kept, and the
-[frozen] check of the revision 2 sign-off compares them with release 1.1.
+[frozen] check of the revision 2 sign-off compares them with revision 1.
 Two registers behave differently, as listed below.
 
 =================== ==================================== ====================================
@@ -213,11 +218,11 @@ UNDERRUN_COUNT      wraps at 65,536                      reads 65,535 once the c
 
 Every underrun still sets ``IRQ_STATUS.UNDERRUN``, so software that clears
 it after the count reads 65,535 still sees later underruns. The change adds
-one hclk register to scan chain 7, which is 241 flops long in revision 2,
+one hclk register to scan chain 7, which is 249 flops long in revision 2,
 and the hand-off views are written again from the revision 2 database by
 ``make eco-views`` into ``build/rlw_engine_eco/views``, with
 ``make eco-check-views`` comparing them with flat timing. A chip that
-read the timing views of release 1.1 should take those of release 1.2,
+reads the timing views of revision 1 should take those of revision 2,
 since the read data registers' input cones and the hclk paths through them
 were routed again.
 
@@ -225,14 +230,14 @@ were routed again.
 11 Speed grade 125
 ==================
 
-The 125 MHz grade (release 1.3) is revision 2 built again with
+The 125 MHz grade (release 1.4) is revision 2 built again with
 ``core_clk`` at 125 MHz (8.0 ns), by ``make signoff-125`` into
-``build/rlw_engine_125``; its figures are those of run signoff-12. The chip
+``build/rlw_engine_125``; its figures are those of run signoff-14. The chip
 sees the same block at its pins: the pins, their order, sides, layers and
 shapes, and the die are equal to revision 2's (``make check-pins-125``
 compares the two DEFs), and so are the supply straps, the macros and their
 places, the four regional gates and the eight scan chains (chain 7 holds
-241 flops). ``pix_clk``, ``hclk`` and scan shift keep their periods. What
+249 flops). ``pix_clk``, ``hclk`` and scan shift keep their periods. What
 differs for the chip is listed below.
 
 ============================== ================================== ==================================
@@ -243,24 +248,25 @@ core_clk setup uncertainty     0.261 ns                           0.24 ns
 stream port budgets            3.9 ns in and out                  3.9 ns in and out (unchanged)
 core_clk test port budgets     2.609 ns (30%)                     2.4 ns (30%)
 crossing and reset bounds      8.6 ns                             7.9 ns
-core_clk insertion, slow       2.038-2.553 ns                     1.996-2.457 ns
-core_clk insertion, typical    1.295-1.642 ns (revision 1)        1.260-1.580 ns
-core_clk insertion, fast       0.860-1.126 ns (revision 1)        0.846-1.075 ns
-port register mean (s, t, f)   2.195, 1.402, 0.953 ns             2.151, 1.366, 0.923 ns
-regional gate enable setup     6.200, 6.030, 5.923, 5.741 ns      5.592, 5.231, 5.585, 5.270 ns
+order error count bound        5.5 ns                             3.5 ns
+core_clk insertion, slow       1.876-2.523 ns                     2.020-2.449 ns
+core_clk insertion, typical    1.194-1.642 ns (revision 1)        1.277-1.585 ns
+core_clk insertion, fast       0.812-1.124 ns (revision 1)        0.852-1.085 ns
+port register mean (s, t, f)   2.183, 1.387, 0.937 ns             2.147, 1.366, 0.923 ns
+regional gate enable setup     6.184, 5.959, 5.884, 6.343 ns      5.610, 5.100, 5.344, 5.831 ns
 hand-off views                 ``build/rlw_engine_eco/views``     ``build/rlw_engine_125/rounds/``
                                                                   ``views``
 ============================== ================================== ==================================
 
 The queue macros' clock pins are clocked earlier than the flops in this
-grade (2.019 to 2.083 ns at the slow corner, against 2.108 to 2.248 ns for
+grade (2.037 to 2.067 ns at the slow corner, against 2.182 to 2.281 ns for
 the registers that capture their read data), which the insertion and skew
 figures include. The insertion figures at the typical and fast corners are
-from ``make clock-corners`` on run signoff-12's database, with one corner
+from ``make clock-corners`` on run signoff-14's database, with one corner
 loaded per session; the port register means are sign-off's. The views of this grade are written by ``make views-125``
 and checked against flat timing by ``make check-views-125``, one Liberty
 view for each mode and corner, each in a session of its own; on run
-signoff-12's database the six Liberty views agree with flat timing within
+signoff-14's database the six Liberty views agree with flat timing within
 0.002 ns and the LEF has all 247 pins. A chip that
 takes this grade must time ``core_clk`` at 8.0 ns and read this grade's
 views; the pins are those of the 115 MHz grade.

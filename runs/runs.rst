@@ -34,7 +34,10 @@ groups on run signoff-9's databases after the configuration change.
 Runs rounds-a and rounds-b were stopped trials of the grade's repair
 rounds in run signoff-11's build folder; run ci-1 is ``.ci/run`` in a fresh
 checkout beside runs signoff-10 and signoff-11, and run ci-2 the same with
-no other run on the machine.
+no other run on the machine. Run signoff-13 stopped at revision 2's cone
+step; run signoff-14 made the base twice (a first pass, then from its
+first stage with split tree groups), revision 2 on the second base and the
+125 MHz grade (its rows at 7eb64c9 and d0eeb44, with 8.0 ns timing).
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -108,4 +111,13 @@ rounds-b              8b4cf20   rounds       -          -          -         .  
 signoff-12            bf1d36f   rounds       +0.064     0.000      +0.033    0          0     .            grade_125 (section 5)
 signoff-12            bf1d36f   sign-off     +0.064     0.000      +0.033    0          0     742,576      grade_125 (section 5)
 release-125           0b041f0   release      +0.064     0.000      +0.033    0          0     742,576      grade_125 (section 7)
+signoff-13            728016a   cone step    .          .          .         .          .     .            reset_crossings (section 5)
+signoff-14            7eb64c9   ECO          +0.540     0.000      +0.042    0          0     .            reset_crossings (section 5)
+signoff-14            d0eeb44   rounds       +0.509     0.000      +0.042    0          0     .            reset_crossings (section 5)
+signoff-14            d0eeb44   sign-off     +0.509     0.000      +0.042    0          0     743,970      reset_crossings (section 5)
+signoff-14            7eb64c9   global route +0.001     0.000      +0.050    0          .     .            reset_crossings (section 5)
+signoff-14            d0eeb44   sign-off     +0.061     0.000      +0.020    0          0     746,939      reset_crossings (section 5)
+signoff-14            6d346df   global route +0.006     0.000      +0.003    0          .     .            reset_crossings (section 5)
+signoff-14            6d346df   sign-off     +0.587     0.000      +0.038    0          0     743,750      reset_crossings (section 5)
+signoff-14            6d346df   ECO rev. 2   +0.587     0.000      +0.044    0          0     745,624      reset_crossings (section 5)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -12,182 +12,165 @@ shift) and four regional clock gates on core_clk.
 
 ![routed layout](doc/layout_route.png)
 
-The picture is the routed design of run signoff-6, drawn by
+The picture is the routed base of run signoff-14, drawn by
 `make picture-routed` (`scripts/layout_picture.tcl`).
 
 ## Status
 
 Two revisions and two speed grades stand in this repository. Revision 1 is
-the frozen design (`rtl/`, `tb/`, the flow), released as 1.1. Revision 2 is
-a functional ECO on revision 1's signed-off database: its RTL and bench
-changes are patches in `eco/` that make applies to a copy, `make eco`
-patches the routed database, and `signoff/rlw_engine_eco.toml` signs it off
-with the same limits, a `[frozen]` table and its own goals. The 125 MHz
-grade is revision 2's RTL implemented a second time with `core_clk` at
-8.0 ns by the same flow, with its build settings in `grade125/`
-(`make signoff-125`, `signoff/rlw_engine_125.toml`).
+the frozen design (`rtl/`, `tb/`, the flow). Revision 2 is a functional ECO
+on revision 1's signed-off database: its RTL and bench changes are patches
+in `eco/` that make applies to a copy, `make eco` patches the routed
+database, and `signoff/rlw_engine_eco.toml` signs it off with the same
+limits, a `[frozen]` table and its own goals. The 125 MHz grade is
+revision 2's RTL implemented a second time with `core_clk` at 8.0 ns by
+the same flow, with its build settings in `grade125/` (`make signoff-125`,
+`signoff/rlw_engine_125.toml`).
 
-| build | revision | core_clk | release (commit) | configuration | state |
+| build | revision | core_clk | release | configuration | state |
 |---|---|---|---|---|---|
-| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.1 (ed97717) | `signoff/rlw_engine.toml` | signed off (runs signoff-6, signoff-8, signoff-10) |
-| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.2 (77443cd) | `signoff/rlw_engine_eco.toml` | signed off (runs signoff-9, signoff-10) |
-| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.3 (e40a644) | `signoff/rlw_engine_125.toml` | signed off (run signoff-12; run signoff-11 from an empty folder failed electrical alone) |
+| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.4 (pending) | `signoff/rlw_engine.toml` | SIGNOFF PASS (run signoff-14); core_clk skew 0.648 ns against 0.6 ns open |
+| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.4 (pending) | `signoff/rlw_engine_eco.toml` | SIGNOFF PASS (run signoff-14); core_clk skew 0.647 ns against 0.6 ns open |
+| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.4 (pending) | `signoff/rlw_engine_125.toml` | signed off (run signoff-14) |
 
-**The 125 MHz grade is signed off (run signoff-12).** Run signoff-11 made
-it from an empty build folder at commit 6b7aece: setup +0.064 ns (the
-queue read path, func, slow) and hold +0.033 ns (fast) at 8.0 ns, every own
-check passing and the pins and die equal to revision 2's, but its sign-off
-ended **SIGNOFF FAIL** on electrical alone: one SRAM data input's slew
-(0.619 ns against 0.595 ns) and two FIFO SRAM outputs' load (68.5 and
-65.3 fF against 64 fF), which the flow's single ECO round left. The grade
-now runs repair rounds on its routed database (`grade125/repair.tcl`:
-design repair, then a buffer beside each SRAM pin still over its limit),
-and run signoff-12 (commit bf1d36f) ran them in run signoff-11's build
-folder, whose stages up to the flow's ECO stage were up to date by content:
-three buffers, one round, then clean. `signoff run
-signoff/rlw_engine_125.toml --record` ended **SIGNOFF PASS rlw_engine_125: 29 passed**, with
-setup +0.064 ns and hold +0.033 ns, and every own check passing on its
-database (the checks after the floorplan check ran by hand with the
-recipe's make variables, since the recipe's list was empty in that commit;
-fixed in commit f18903c). No commit after 6b7aece changes an input of the
-grade's flow stages, and none after dc91ba2 an input of the released
-builds' stages (`git diff` on `flow/`, `constraints/`, `rtl/`, `tb/`,
-`eco/`, `design.json`, the configurations' shared file and the grade's
-settings is empty).
+**Reset crossings mended in every build (release 1.4).** A reset clears its
+flops at once, on paths of different delay, and four places let flops or an
+SRAM that a reset does not clear take such flops' outputs: the room flag
+into the rasterizer at a pixel reset, the panel start and settings at an
+hresetn, the mesh SRAM's pins at a core reset or hresetn, and the AHB
+slave's response at a core reset. The order error count's crossing bound
+also let four steps fall between two hclk samples. Commit 99b2172 mends the
+RTL and gives the count its own bound (5.5 ns at 115 MHz, 3.5 ns at
+125 MHz), and `make check-resets` traces every flop, SRAM pin and clock
+gate enable of a build's synthesized netlist to the resets that clear its
+sources: it fails on the design before the mend (148 crossing groups,
+each of the four cases among them) and passes after it, every remaining
+crossing waived with its reason in `constraints/reset_crossings.txt`
+(runs/reset_crossings.rst, doc/design_review.rst section 5). The RTL is
+changed in `rtl/`, so every build was laid out again.
 
-**Both earlier releases made again at one commit (run signoff-10).** The
-period, the crossing bound, the synthesis target and the queue macro
-branch became settings of each build (defaults unchanged), and the mode
-tables moved into each configuration with the period and the bound as
-mode `vars`. Those files are inputs of every base stage and of revision
-2's ECO stages, so run signoff-10 made both released builds from an empty
-build folder at commit dc91ba2, eight threads: the base stages in 95
-minutes, the base sign-off **SIGNOFF PASS rlw_engine: 29 passed** and the
-revision 2 sign-off **SIGNOFF PASS rlw_engine_eco: 30 passed**, every own
-check passing on both databases. `scripts/compare_builds.py` found both
-builds' synthesized and final netlists, DEF, GDS (KLayout's comparison) and
-SPEFs (but for their date line) equal to run signoff-9's, and revision 2's
-cone list too; both recorded figure sets in `runs/signoff.csv` are
-unchanged. Before it, runs sdc-recheck-base and sdc-recheck-eco ran the
-sdc, timing and crossings groups of both configurations on run signoff-9's
-databases after the configuration change, with run signoff-9's figures
-(runs/grade_125.rst, section 3). This closes the open item of run
-signoff-9's two commits.
+Run signoff-14 made the three builds in one build folder started empty,
+the base at eight threads and the grade at six. Its first pass found two
+faults of the flow, each fixed and the base made again from its first
+stage: the flow's single ECO round left one load miss on the base
+(1.1 fF over on a capture flop), so repair rounds on the routed database
+became a stage of every build (`flow/repair_rounds.tcl`, the grade's
+script); and one tree group of queue capture registers spanned the
+blockage between the queue pairs, which put the base's core_clk insertion
+at 2.732 ns against 2.7 ns, so every build now splits such groups (the
+grade already did). The base's sign-off then ended **SIGNOFF PASS rlw_engine: 29 passed**
+(setup +0.587 ns, hold +0.038 ns) and revision 2's, on that base, **SIGNOFF
+PASS rlw_engine_eco: 30 passed** (setup +0.587 ns, hold +0.044 ns, frozen 7
+of 7, goals 9 of 9), every own check passing but the clock report, whose
+core_clk skew is 0.648 ns on the base and 0.647 ns on revision 2 against
+0.6 ns: two lane flops on a leaf of their own arrive 0.13 ns before every
+other sink. The grade's sign-off ended **SIGNOFF PASS
+rlw_engine_125: 29 passed** with setup +0.061 ns and hold +0.020 ns at
+8.0 ns and every own check passing. The grade's stages ran at commits
+7eb64c9 to d0eeb44, whose stage inputs are equal; commit 6d346df then set
+the default of `tree_split_groups` to 1, which the grade's settings already
+set, so the grade's settings are unchanged in value but its input stamps
+differ, and `make signoff-125` at a later commit lays it out again. The
+115 MHz builds' skew miss is mended by a clock pad stage on the routed
+database (commit 4002abb), with which run signoff-15 was running at this
+landing (see Open).
 
-**Revision 1 is signed off.** Run signoff-8 (runs/signoff_8.rst) is `make
-signoff` at eight threads from an empty build folder at commit ed97717
-(release 1.1), the locked limits compared: **SIGNOFF PASS**, 29 groups,
-every own check passing, 150 minutes, with the figures of run signoff-6 to
-the last digit and `runs/signoff.csv` unchanged. This closes the earlier
-open item that no run had made the present flow from an empty folder.
-
-**Revision 2 is signed off in run signoff-9.** Run signoff-9 made both
-revisions in one build folder started empty, at eight threads:
-`make finish` and `make signoff` with the base stages at commit 87f4e49,
-and `make signoff-eco` with the ECO stages at commit 02afa39 (the commits
-between change only `eco/`, documents and run records, none of them an
-input of a base stage, so every base stage is that of commit 02afa39 too).
-The base sign-off ended **SIGNOFF PASS**, 29 groups, every own check
-passing, 162 minutes from the empty folder, with run signoff-6's figures.
-The revision 2 sign-off with `--record` ended **SIGNOFF PASS
-rlw_engine_eco: 30 passed** (frozen included; rebuilt, levels, faults and
-record not applicable), with the `[frozen]` table check, the floorplan
-check, the scan shift through every chain, the clock and trunk reports with
-their failing cases and the four-state check all passing on the revision 2
-database. Before it, run eco-dev's sign-off had failed electrical on one
-item (the cone of the new reset logic read `core_rst_n` ahead of the port's
-buffer), which commit 02afa39 fixed (runs/eco_rev2.rst).
-
-Release 1.1 figures below are from run signoff-6 (runs/signoff_6.rst),
-which run signoff-8 repeated exactly; `runs/signoff.csv` is from it.
+The table gives revision 1's targets, every one measured on the base
+database of run signoff-14 (commit 6d346df) unless the row names
+another run; `runs/signoff.csv` holds its recorded figures under
+`rlw_engine`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained throughput | at most 512 core cycles per full row | 512 | signoff-6, bench +test=throughput | met |
-| pixel FIFO underruns, sustained workload | 0 | 0 | signoff-6, bench +test=workload | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants caught | 11 of 11 runs; 100% and 100%; 28 of 30, 19 of 20 | signoff-6 | met |
-| surviving mutants | a test or a proof for each | 3 proved equivalent (`make prove-mutants`, fails on non-equivalent mutants with `make prove-mutants-bad`) | commit fe83390 | met |
-| standard cells | plan about 31,000 (limits: 62,000, bar 93,000) | 36,856 without buffers and ties; 46,012 synthesized, 43,467 placed | signoff-6 | over the plan, under the limit |
-| outline | die at most 2,782,434 um2, core aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996 (2,023.68 x 1,349.46 um) | signoff-6 | met |
-| utilization | reported | 55.8% at the floorplan, 57.3% placed | signoff-6 | . |
-| floorplan and scan targets (own check) | all items | pass | signoff-6 | met |
-| scan shift through every chain (own check) | every chain in order | 8 chains, longest 816 flops, routed netlist | signoff-6 | met |
-| no unknown control output after reset (own check, Icarus) | none | pass on the routed netlist | signoff-6 | met |
-| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.857, 0.924, 0.878, 0.887 ns | signoff-6 | met |
-| enable setup of each regional gate, slow (trunk report) | at least 0 | 6.200, 6.028, 5.922, 5.739 ns | signoff-6 | met |
-| enable hold of each regional gate, fast (trunk report) | at least 0 | 0.652, 0.705, 0.712, 0.758 ns | signoff-6 | met |
-| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-6 | met |
-| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.553, pix 1.467, hclk 0.863 ns | signoff-6 | met |
-| skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.515, pix 0.184, hclk 0.108 ns | signoff-6 | met |
-| sign-off setup, both modes, every corner | 0 | +0.630 ns (func, slow) | signoff-6 | met |
-| sign-off hold, both modes, every corner | 0 | +0.041 ns (fast) | signoff-6 | met |
-| flow against sign-off timing | setup within 25 ps | equal to the picosecond (ECO stage and sign-off both +0.630 and +0.041 ns) | signoff-6 | met |
-| clocks (port registers, clock-pin slew) | sign-off group | pass, port register skew 0.205 ns at most, clock-pin slew 79.6 ps | signoff-6 | met |
-| electrical (slew, load, fanout) | sign-off group | 19 of 19 items pass | signoff-6 | met |
-| antenna, structure, crossings, equivalence, gate simulation | sign-off groups | pass | signoff-6 | met |
-| LVS, DRC | clean, no waiver | pass (0 opens, 0 shorts); DRC density not checked by the command | signoff-6 | met, density for the chip |
-| static IR drop | at most 3% per rail | 0.170% (VSS), 0.091% (VDD) | signoff-6 | met |
-| power | reported | 23.61 mW at typical on the workload run | signoff-6 | . |
-| hand-off views | built, agreeing with flat timing within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247 (`make check-views`; the damaged copy fails) | signoff-6 | met |
-| ECO stage | incremental: only touched nets routed again | 276 nets routed again (30 of them the trunk), 48,313 kept, 0 router markers, 17.5 minutes at eight threads against 25 for the full reroute; one round (runs/eco_stage.rst, section 7) | signoff-6 | met, one round |
+| sustained throughput | at most 512 core cycles per full row | 512 | signoff-14, bench +test=throughput | met |
+| pixel FIFO underruns, sustained workload | 0 | 0 | signoff-14, bench +test=workload | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants caught | 16 of 16 items; 99.7% lines, 99.7% branches; 28 of 30, 19 of 20 | signoff-14 | met |
+| surviving mutants | a test or a proof for each | 3 proved equivalent (`make prove-mutants`, fails on non-equivalent mutants with `make prove-mutants-bad`) | commit 0520d08 | met |
+| reset crossings (own check) | every crossing cleared by the same reset or waived with a reason | 123 groups, all waived; 148 groups, 52 not waived, on the netlist before the mend | signoff-14 | met |
+| order error count bound (own check) | at most three steps between two hclk samples | 5.5 ns, three steps; 8.6 ns gives four and fails | signoff-14 | met |
+| standard cells | plan about 31,000 (limits: 62,000, bar 93,000) | 36,825 without buffers and ties; 46,027 synthesized, 48,040 placed | signoff-14 | over the plan, under the limit |
+| outline | die at most 2,782,434 um2, core aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996 (2,023.68 x 1,349.46 um) | signoff-14 | met |
+| utilization | reported | 55.8% at the floorplan, 57.3% placed, 59.3% routed | signoff-14 | . |
+| floorplan and scan targets (own check) | all items | pass | signoff-14 | met |
+| scan shift through every chain (own check) | every chain in order | 8 chains, longest 817 flops, routed netlist | signoff-14 | met |
+| no unknown control output after reset (own check, Icarus) | none | pass on the routed netlist | signoff-14 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.861, 0.920, 0.871, 0.904 ns | signoff-14 | met |
+| enable setup of each regional gate, slow (trunk report) | at least 0 | 6.186, 5.964, 5.860, 6.350 ns | signoff-14 | met |
+| enable hold of each regional gate, fast (trunk report) | at least 0 | 0.659, 0.709, 0.714, 0.601 ns | signoff-14 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.3% | signoff-14 | met |
+| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.527, pix 1.416, hclk 0.902 ns | signoff-14 | met |
+| skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.648 (1.879 to 2.527; two lane flops at 1.879, the next sink at 2.009), pix 0.170, hclk 0.094 ns | signoff-14 | **not met** (core, by 0.048 ns) |
+| sign-off setup, both modes, every corner | 0 | +0.587 ns (func, slow); shift +6.849 ns | signoff-14 | met |
+| sign-off hold, both modes, every corner | 0 | +0.038 ns (fast) | signoff-14 | met |
+| flow against sign-off timing | setup within 25 ps | equal to the picosecond (repair rounds and sign-off both +0.587 and +0.038 ns) | signoff-14 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.197 ns at most, clock-pin slew 96.8 ps | signoff-14 | met |
+| electrical (slew, load, fanout) | sign-off group | 19 of 19 items pass; worst load 63.27 fF against 64 fF (a FIFO SRAM output) | signoff-14 | met |
+| antenna, structure, crossings, equivalence, gate simulation | sign-off groups | pass | signoff-14 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-14 | met, density for the chip |
+| static IR drop | at most 3% per rail | 0.145% (VSS, 1.73 mV), 0.078% (VDD) | signoff-14 | met |
+| power | reported | 23.07 mW at typical on the workload run | signoff-14 | . |
+| hand-off views | built, agreeing with flat timing within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247 (`make check-views`; the damaged copy fails) | signoff-14 | met |
+| ECO stage and repair rounds | incremental: only touched nets routed again | ECO stage: 123 cells, 274 nets routed again (30 of them the trunk), 48,010 kept, 0 router markers, 9.1 minutes; repair rounds: clean at round 1 | signoff-14 | met |
 
 ### Closed
-- Specification, interface, design reviews (R1 to R11, S1 to S4, and T1 to
-  T13 of the lane search split), reference model, RTL, testbench with eleven
-  runs, coverage and mutants in CI, mutant survivors proved equivalent.
-- The lane search split: the first lane stage holds only the wire from the
-  capture register and the compares, the select moves into the second, and
-  each queue has its own address registers. Setup went from -0.577 ns (run
-  signoff-1) to +0.630 ns at sign-off (run signoff-6).
-- Every stage times the slow corner with maximum RC and the fast corner with
-  minimum RC, with the cell views that sign-off reads, and fitted layer
-  capacitances; the flow's final timing equals sign-off's.
-- Leaf gates cloned by size and across gaps, with an insertion budget of
-  2.58 ns (doc/specification.rst, section 4.4); core_clk insertion 2.553 ns.
-- Electrical: design repair with margins on the global routes, a buffer at
-  the far end of each net whose global route detours round an SRAM, and
-  placement estimates for nets that the ECO stage makes (runs/electrical.rst);
-  19 of 19 items pass, from 35 slew and 27 load violations in run signoff-2.
-- The ECO stage routes again only the nets that its repair touched and the
-  trunk nets, after three methods that missed (router markers, gaps in the
-  trunk with no marker, a single-width trunk); runs/eco_stage.rst.
+- Specification, interface, design reviews (R1 to R11, S1 to S4, T1 to
+  T13 of the lane search split, G1 to G4 of the grade, X1 to X5 of the
+  reset crossings), reference model, RTL, testbench with eleven runs,
+  coverage and mutants in CI, mutant survivors proved equivalent.
+- Reset crossings: every flop, SRAM pin and clock gate enable of each
+  build's netlist is cleared by the resets that clear its sources or has a
+  waiver with a reason, and the order error count has a bound that keeps
+  three steps (runs/reset_crossings.rst).
+- The lane search split, every stage timed with sign-off's corners and
+  views, leaf gates cloned by size and across gaps, electrical repair on
+  the global routes, and the incremental ECO stage (runs/signoff_6.rst,
+  runs/electrical.rst, runs/eco_stage.rst).
+- Repair rounds on the routed database run in every build until slew,
+  load and fanout are clean, and tree groups that span a gap are split in
+  every build.
 - Trunk report and enable budget, integration notes, hand-off views and
   their check.
-- Both released builds made again from an empty build folder at one
-  commit (run signoff-10, commit dc91ba2), equal to run signoff-9's
-  netlists, DEF, GDS and SPEFs; this closes run signoff-9's two commits.
-- The 125 MHz grade closed in the implementation, without an RTL patch,
-  and signed off in run signoff-12 with its views checked
-  (runs/grade_125.rst).
-- CI runs its targets side by side and checks the grade (bench, early
-  constraints, floorplan settings): 16.3 minutes alone (run ci-2), against
-  an aim of about 20.
+- CI runs its targets side by side and checks the grade, the reset
+  crossings and the count bound.
 
 ### Open
-- The base's ECO stage runs one round. A second round, tried on a trial
-  database, stopped in design repair with RSZ-0074; one round met every
-  limit in run signoff-6. Revision 2's repair stage runs rounds until
-  nothing is left (two in run signoff-9), each after an extraction in a
-  session of its own.
-- The grade's signed-off database (run signoff-12) came from run
-  signoff-11's build folder with only the repair rounds, finish and checks
-  run again, not from an empty folder in one run; run signoff-11 was the
-  empty-folder run, and no input of the earlier stages changed between
-  them. Run signoff-12's make ran only the floorplan check and the pin
-  comparison of the own checks (an empty list, fixed in commit f18903c);
-  the others ran by hand on its database.
-- The grade's early queue clocks gave 0.18 ns of the planned 0.25 ns; the
-  read path is the worst path at +0.064 ns.
-- The grade's repair rounds (`grade125/repair.tcl`) repeat revision 2's
-  rounds loop in `eco/repair.tcl`, the ECO repair set-up of
-  `flow/eco_lib.tcl` and the stage header of the flow scripts (`duplicates`
-  lists these four pairs, and `scripts/compare_builds.py` and
-  `scripts/compare_pins.py` share one report shape); `eco/repair.tcl` and
-  `flow/eco_lib.tcl` are inputs of the released stages, so they were left
-  unchanged rather than shared.
-- The flow's tree builder splits a group at a strip only where a build sets
-  `tree_split_groups`; the 115 MHz builds keep the old split, which was
-  left so that both releases stay equal to run signoff-9's.
+- **core_clk skew of the 115 MHz builds: 0.648 ns (base) and 0.647 ns
+  (revision 2) against 0.6 ns** in run signoff-14; the own clock report
+  fails while the sign-off command passes. Two flops of lane 0
+  (`u_edge_lane0.moved_e3[1]` and `[2]`) arrive at 1.879 ns on a leaf of
+  their own, the next sink at 2.009 ns and the latest at 2.527 ns. Commit
+  4002abb adds a stage on the routed database that pads such leaves
+  (`flow/skew_pads.tcl`); on a copy of run signoff-14's base it gave skew
+  0.519 ns with timing and electrical unchanged (runs/reset_crossings.rst,
+  section 5). Run signoff-15, the base from that stage on and revision 2
+  on it, with both sign-offs, was running at this landing, so the figures
+  of the 115 MHz builds above are those of run signoff-14 (base and
+  revision 2 stages at commit 6d346df, whose flow ends with the repair
+  rounds).
+- Release 1.4 has no `--release` run; its sign-off runs are run
+  signoff-14's `--record` runs. The hand-off views of all three builds
+  were written from run signoff-14's databases and checked (`VIEWS PASS`),
+  and will have to be written again from run signoff-15's for the 115 MHz
+  builds.
+- The grade's stages ran at commits 7eb64c9 to d0eeb44; commit 6d346df set
+  the default of `tree_split_groups` that the grade's settings already set,
+  so the grade's stage stamps differ from the final commit's while its
+  settings do not, and a `make signoff-125` at the final commit lays the
+  grade out again. Its views, clock corners and picture were made by the
+  same make rules with the rules' stage prerequisites left out.
+- Reset crossings: three waivers rest on a copy that a reset can mix but
+  that is never used (the panel settings copy, the mesh access fields, the
+  mesh read word), and an UNDERRUN_COUNT read whose data phase meets a
+  pixel reset can return a mix of the old count and 0. No timing
+  simulation sweeps a reset across a capturing edge; the netlist check and
+  its written reasons stand for it. The bench never meets a core reset in
+  the slave's PHASE_DONE state (`rlw_ahb_regs.sv`, three uncovered lines).
+- `flow/repair_rounds.tcl` repeats revision 2's rounds loop in
+  `eco/repair.tcl` and the ECO repair set-up of `flow/eco_lib.tcl`, and it
+  and `flow/skew_pads.tcl` repeat the stage header of the flow scripts
+  (`duplicates` lists these pairs); `scripts/compare_builds.py` and
+  `scripts/compare_pins.py` share one report shape, and the two step flops
+  of `rtl/rlw_ahb_regs.sv` have one shape with different resets.
 - Revision 2 weaknesses: the cone script's handling of a changed clock gate
   enable (case E1) is written but no run has exercised it, since this
   change alters no enable; the random vectors of its cross-check hit none
@@ -220,42 +203,43 @@ finish stage writes the outputs. `make signoff-eco` runs it, checks the
 committed `[frozen]` table against the patch stage's lists, runs the own
 checks on the revision 2 database and the sign-off with `--record`.
 
-The table gives revision 2's targets, every one measured again on the
-revision 2 database of run signoff-9 (commit 02afa39 for the ECO stages)
-unless the row names another run; `runs/signoff.csv` holds its recorded
-figures under `rlw_engine_eco`.
+The table gives revision 2's targets, every one measured on the revision
+2 database of run signoff-14 (on the base of the same run) unless the row
+names another run; `runs/signoff.csv` holds its recorded figures under
+`rlw_engine_eco`.
 
 | target | limit or goal | measured | run | state |
 |---|---|---|---|---|
-| changed inputs found | every register input and gate enable | 16 register inputs, 2 new (the flag), 0 gate enables; 1,327 more equal by proof | signoff-9 | . |
-| cells_moved | 0 | 0 | signoff-9 | met |
-| cells_added | at most 450 | 343: 306 by the patch (304 cone cells, flag, clock leaf), 37 by the repair | signoff-9 | met |
-| cells_removed | at most 200 | 173 | signoff-9 | met |
-| cells_resized | reported | 0 | signoff-9 | . |
-| nets_rerouted | at most 1,500 (from the base ECO stage: 322 nets changed for 276 routed again) | 860 | signoff-9 | met |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 items pass | signoff-9 | met |
-| sustained throughput, underruns on the workload | 512 cycles a row, 0 | 512, 0 | signoff-9 | met |
-| bench, coverage, mutants (patched copy) | pass; 90% lines and branches; 85% and 70% caught | 12 runs (17 of 17 items); 100% and 100%; 28 of 30, 19 of 20 | signoff-9 | met |
+| changed inputs found | every register input and gate enable | 16 register inputs, 2 new (the flag), 0 gate enables; 1,288 more equal by proof | signoff-14 | . |
+| cells_moved | 0 | 0 | signoff-14 | met |
+| cells_added | at most 450 | 365: 337 by the patch (336 cone cells and the flag), 28 by the repair | signoff-14 | met |
+| cells_removed | at most 200 | 170 | signoff-14 | met |
+| cells_resized | reported | 0 | signoff-14 | . |
+| nets_rerouted | at most 1,500 | 854 | signoff-14 | met |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 items pass | signoff-14 | met |
+| sustained throughput, underruns on the workload | 512 cycles a row, 0 | 512, 0 | signoff-14 | met |
+| bench, coverage, mutants (patched copy) | pass; 90% lines and branches; 85% and 70% caught | 17 of 17 items; 99.7% and 99.7%; 28 of 30, 19 of 20 | signoff-14 | met |
 | new run on the base RTL | fails | every run fails on the ID, the new run on the count (runs/eco_rev2.rst, section 7) | bench patch on the base RTL | met |
-| gate simulation of every run on the ECO netlist, equivalence (case E1) | pass | 24 of 24; equiv 6 of 6 | signoff-9 | met |
-| standard cells | limit 62,000 | 37,075 without buffers and ties; 48,487 placed | signoff-9 | met |
-| outline, utilization | die at most 2,782,434 um2 | 2,782,433 um2, aspect 1.4996; 59.4% | signoff-9 | met |
-| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass; 8 chains, hclk chain 241 flops | signoff-9 | met |
-| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.856, 0.925, 0.877, 0.888 ns | signoff-9 | met |
-| enable setup, slow; enable hold, fast | at least 0 | 6.200, 6.030, 5.923, 5.741 ns; 0.652, 0.704, 0.712, 0.758 ns | signoff-9 | met |
-| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-9 | met |
-| insertion delay, slow | at most 2.7 ns | core 2.552, pix 1.467, hclk 0.863 ns | signoff-9 | met |
-| skew, SRAM pins included | at most 0.6 ns | core 0.515, pix 0.185, hclk 0.104 ns | signoff-9 | met |
-| sign-off setup, both modes, every corner | 0 | +0.630 ns (func, slow); shift +6.571 ns | signoff-9 | met |
-| sign-off hold, both modes, every corner | 0 | +0.051 ns (fast) | signoff-9 | met |
-| clocks (port registers, clock-pin slew) | sign-off group | pass; port register skew 0.213 ns at most, 79.6 ps | signoff-9 | met |
-| electrical | sign-off group | 19 of 19 (18 of 19 in run eco-dev, before commit 02afa39) | signoff-9 | met |
-| antenna, structure, crossings, routing | sign-off groups | pass | signoff-9 | met |
-| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-9 | met, density for the chip |
-| static IR drop | at most 3% per rail | 0.170% (2.04 mV) | signoff-9 | met |
-| power | reported | 23.62 mW at typical on the workload run | signoff-9 | . |
-| hand-off views of revision 2 | within 2% of the period | 6 Liberty views within 0.002 ns, `VIEWS PASS` | signoff-9 | met |
-| ECO stage time at eight threads | reported | patch route 22.5 min, repair 21.6 min (two rounds) | signoff-9 | . |
+| gate simulation of every run on the ECO netlist, equivalence (case E1) | pass | 24 of 24; equiv 6 of 6 | signoff-14 | met |
+| reset crossings (own check) | every crossing cleared by the same reset or waived with a reason | 125 groups, all waived (`make check-resets-eco`) | signoff-14 | met |
+| standard cells | limit 62,000 | 36,823 without buffers and ties; 48,235 placed | signoff-14 | met |
+| outline, utilization | die at most 2,782,434 um2 | 2,782,433 um2, aspect 1.4996; 59.3% | signoff-14 | met |
+| own checks: floorplan, scan shift, trunk report, four-state | all items | all pass; 8 chains, hclk chain 249 flops | signoff-14 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.865, 0.921, 0.865, 0.902 ns | signoff-14 | met |
+| enable setup, slow; enable hold, fast | at least 0 | 6.184, 5.959, 5.884, 6.343 ns; 0.660, 0.711, 0.711, 0.606 ns | signoff-14 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.3% | signoff-14 | met |
+| insertion delay, slow | at most 2.7 ns | core 2.523, pix 1.416, hclk 0.892 ns | signoff-14 | met |
+| skew, SRAM pins included | at most 0.6 ns | core 0.647 (1.876 to 2.523, the base's early lane leaf), pix 0.169, hclk 0.102 ns | signoff-14 | **not met** (core, by 0.047 ns) |
+| sign-off setup, both modes, every corner | 0 | +0.587 ns (func, slow); shift +6.841 ns | signoff-14 | met |
+| sign-off hold, both modes, every corner | 0 | +0.044 ns (fast) | signoff-14 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.192 ns at most, 96.8 ps | signoff-14 | met |
+| electrical | sign-off group | 19 of 19 | signoff-14 | met |
+| antenna, structure, crossings, routing | sign-off groups | pass | signoff-14 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-14 | met, density for the chip |
+| static IR drop | at most 3% per rail | 0.145% (1.73 mV) | signoff-14 | met |
+| power | reported | 23.08 mW at typical on the workload run | signoff-14 | . |
+| hand-off views of revision 2 | within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247, `VIEWS PASS` | signoff-14 | met |
+| ECO stage time at seven threads | reported | patch route 7.9 min, repair 7.0 min (two rounds) | signoff-14 | . |
 
 ## Speed grade 125
 
@@ -267,9 +251,9 @@ stage into `build/rlw_engine_125` with `grade125/settings.tcl` as the
 build's settings: the SDC period, crossing bound and synthesis target at
 8.0 ns, the eight queue macro clock pins on a branch of their own from the
 queue gate with a routed target of 2.05 ns, and tree groups split at the
-SRAM strips. After the flow's ECO stage, repair rounds on the routed
-database (`grade125/repair.tcl`) and the flow's finish stage write the
-final files into `build/rlw_engine_125/rounds`. It then runs the own
+SRAM strips. After the flow's ECO stage, the flow's repair rounds
+(`flow/repair_rounds.tcl`) and finish stage write the final files into
+`build/rlw_engine_125/rounds`. It then runs the own
 checks on the grade's databases, compares
 its pins and die with revision 2's DEF (`make check-pins-125`, which fails
 on a copy with one pin moved) and runs `signoff run
@@ -280,50 +264,47 @@ the grade and of revision 2's database timed at 8.0 ns.
 
 ![routed layout of the 125 MHz grade](doc/layout_route_125.png)
 
-The picture is the grade's final database of run signoff-12, drawn by
+The picture is the grade's final database of run signoff-14, drawn by
 `make picture-125` (`scripts/layout_picture.tcl`).
 
-No RTL change was needed: the read path, which the queue macros'
-clock-to-output time sets, gained from the early macro clocks, and the lane
-search path from synthesis and repair at 8.0 ns.
-
-| path (slow corner, routed) | revision 2 timed at 8.0 ns (run signoff-9's database) | 125 MHz grade (run signoff-12) |
-|---|---|---|
-| queue read, macro to capture register | -0.044 ns; macro clock 2.260 ns, capture clock 1.989 ns (early) | +0.064 ns; macro clock 2.083 ns, capture clock 1.958 ns (early) |
-| lane search, capture register to first lane stage | -0.020 ns; launch 2.157 ns, capture 1.858 ns (early) | +0.317 ns; launch 2.114 ns, capture 2.009 ns (early) |
+No grade patch was needed. The worst path of run signoff-14 is the lane
+search path, from a queue capture register to the first lane stage
+(+0.061 ns); the queue read path, which the early queue macro clocks
+serve, is no longer the worst.
 
 The table gives the grade's targets, every one measured on the grade's
-final database of run signoff-12 (commit bf1d36f, six threads, on run
-signoff-11's stages from an empty build folder at commit 6b7aece) unless
-the row names another run; `runs/signoff.csv` holds its recorded figures
-under `rlw_engine_125`.
+final database of run signoff-14 (six threads, from an empty build folder,
+stages at commits 7eb64c9 to d0eeb44) unless the row names another run;
+`runs/signoff.csv` holds its recorded figures under `rlw_engine_125`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core_clk period | 8.0 ns, 0.24 ns setup uncertainty | SDCs, synthesis (`abc -D 8000`) and design description at 8.0 ns; sdc group 24 of 24 | signoff-12, early-125 | met |
-| sign-off setup, both modes, every corner | 0 | +0.064 ns (func, slow: the queue read path); shift +6.082 ns | signoff-12 | met |
-| sign-off hold, both modes, every corner | 0 | +0.033 ns (fast) | signoff-12 | met |
-| flow against sign-off timing | setup within 25 ps | repair rounds +0.064 and +0.033 ns, sign-off +0.064 and +0.033 ns | signoff-12 | met |
-| sustained throughput at 8.0 ns | at most 512 core cycles per full row | 512 | signoff-12, bench-125 | met |
-| pixel FIFO underruns, sustained workload at 8.0 ns | 0 | 0 | signoff-12, bench-125 | met |
-| bench, coverage, mutants (grade's copy) | pass; 90%; 85% and 70% | 17 of 17 items; 100% lines and branches; 93.3% and 95.0% | signoff-12 | met |
-| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.457, pix 1.417, hclk 0.855 ns | signoff-12 | met |
-| skew, each domain, SRAM pins included | at most 0.6 ns | core 0.461 (1.996 to 2.457), pix 0.169, hclk 0.112 ns | signoff-12 | met |
-| queue macro clock pins (G4) | about 2.05 ns, capture registers held | 2.019 to 2.083 ns; capture registers 2.108 to 2.248 ns (2.145 to 2.269 in revision 2) | signoff-12 | met |
-| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.854, 0.921, 0.880, 0.890 ns | signoff-12 | met |
-| enable setup at 8.0 ns, slow; enable hold, fast | at least 0 | 5.592, 5.231, 5.585, 5.270 ns (budgets 6.141, 6.114, 6.155, 6.087); 0.631, 0.734, 0.629, 0.704 ns | signoff-12 | met |
-| core_clk flops behind a regional gate | at least 90% | 92.4% | signoff-12 | met |
-| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.151 ns at most, 124.0 ps | signoff-12 | met |
-| electrical (slew, load, fanout) | sign-off group | 19 of 19 (15 of 19 in run signoff-11) | signoff-12 | met |
-| static IR drop | at most 3% per rail | 0.159% (1.91 mV) | signoff-12 | met |
-| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-12 | met, density for the chip |
-| antenna, structure, crossings, equivalence, gate simulation, routing, grid, macros | sign-off groups | pass | signoff-12 | met |
-| pins, pin order, sides, die equal to revision 2's | equal | 247 pins and the die equal (`make check-pins-125`; the moved-pin copy fails) | signoff-12 | met |
-| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass; 8 chains, longest 816 flops | signoff-12 | met |
-| standard cells | limit 62,000 | 37,075 without buffers and ties; 47,870 placed | signoff-12 | met |
-| outline, utilization | die at most 2,782,434 um2, aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996; 59.2% | signoff-12 | met |
-| power | reported | 24.11 mW at typical on the workload run | signoff-12 | . |
-| hand-off views of the grade | within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247, `VIEWS PASS` (`make views-125`, `make check-views-125`, each view in a session of its own) | signoff-12 | met |
+| core_clk period | 8.0 ns, 0.24 ns setup uncertainty | SDCs, synthesis (`abc -D 8000`) and design description at 8.0 ns; sdc group 24 of 24 | signoff-14 | met |
+| order error count bound | at most three steps between two hclk samples | 3.5 ns, three steps (`make check-count-bound-125`) | signoff-14 | met |
+| reset crossings (own check) | every crossing cleared by the same reset or waived with a reason | 125 groups, all waived (`make check-resets-125`) | signoff-14 | met |
+| sign-off setup, both modes, every corner | 0 | +0.061 ns (func, slow: the lane search path); shift +5.811 ns | signoff-14 | met |
+| sign-off hold, both modes, every corner | 0 | +0.020 ns (fast) | signoff-14 | met |
+| flow against sign-off timing | setup within 25 ps | repair rounds +0.061 and +0.020 ns, sign-off +0.061 and +0.020 ns | signoff-14 | met |
+| sustained throughput at 8.0 ns | at most 512 core cycles per full row | 512 | signoff-14 | met |
+| pixel FIFO underruns, sustained workload at 8.0 ns | 0 | 0 | signoff-14 | met |
+| bench, coverage, mutants (grade's copy) | pass; 90%; 85% and 70% | 17 of 17 items; 99.7% lines, 99.7% branches; 93.3% and 95.0% | signoff-14 | met |
+| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.449, pix 1.474, hclk 0.950 ns | signoff-14 | met |
+| skew, each domain, SRAM pins included | at most 0.6 ns | core 0.429 (2.020 to 2.449), pix 0.388, hclk 0.135 ns | signoff-14 | met |
+| queue macro clock pins (G4) | about 2.05 ns, capture registers held | 2.037 to 2.067 ns; capture registers 2.182 to 2.281 ns | signoff-14 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.855, 0.914, 0.878, 0.890 ns | signoff-14 | met |
+| enable setup at 8.0 ns, slow; enable hold, fast | at least 0 | 5.610, 5.100, 5.344, 5.831 ns (budgets 6.187, 6.115, 6.176, 6.277); 0.638, 0.748, 0.692, 0.571 ns | signoff-14 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.3% | signoff-14 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.185 ns at most, 98.4 ps | signoff-14 | met |
+| electrical (slew, load, fanout) | sign-off group | 19 of 19; worst load 63.06 fF against 64 fF (a FIFO SRAM output) | signoff-14 | met |
+| static IR drop | at most 3% per rail | 0.174% (VSS, 2.09 mV), 0.080% (VDD) | signoff-14 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-14 | met, density for the chip |
+| antenna, structure, crossings, equivalence, gate simulation, routing, grid, macros | sign-off groups | pass | signoff-14 | met |
+| pins, pin order, sides, die equal to revision 2's | equal | 247 pins and the die equal (`make check-pins-125`; the moved-pin copy fails) | signoff-14 | met |
+| own checks: floorplan, scan shift, clock and trunk reports, four-state | all items | all pass; 8 chains, longest 817 flops | signoff-14 | met |
+| standard cells | limit 62,000 | 36,823 without buffers and ties; 48,301 placed | signoff-14 | met |
+| outline, utilization | die at most 2,782,434 um2, aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996; 59.4% | signoff-14 | met |
+| power | reported | 23.67 mW at typical on the workload run | signoff-14 | . |
+| hand-off views of the grade | within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247, `VIEWS PASS` | signoff-14 | met |
 
 ## Release
 
@@ -336,6 +317,12 @@ alone; the tags name the same commits where the checkout has them.
 | 1.1 | ed97717 | v1.1 | revision 1, run signoff-6 | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
 | 1.3 | e40a644 | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
+| 1.4 | not made | . | the reset crossing mends in revision 1, revision 2 and the 125 MHz grade (run signoff-14) | pending: the sign-off command passed on all three (`--record` runs, no `--release` run), and the 115 MHz builds miss the core_clk skew target by 0.048 ns |
+
+Releases 1.1 to 1.3 carry the reset crossing faults X1 to X5 of the
+design review (section 5), which release 1.4 is to mend. Its databases are
+run signoff-14's; it is made once the 115 MHz builds meet the skew target
+and each build's `--release` run passes.
 
 Release 1.1 goes out from the final database of run signoff-6; run
 signoff-8 made the same database from an empty build folder at commit
@@ -377,8 +364,9 @@ this record.
 | runs/signoff_8.rst | release 1.1 from an empty build folder |
 | eco/ | revision 2: RTL and bench patches, cone comparison, ECO stage scripts, make rules |
 | runs/grade_125.rst | the 125 MHz grade: build settings, trials, both releases made again, the grade's sign-off |
-| doc/layout_route_125.png | the 125 MHz grade's routed layout (run signoff-12, `make picture-125`) |
-| grade125/ | the 125 MHz grade: build settings, make rules, repair rounds, design description setter, patch folder (empty) |
+| runs/reset_crossings.rst | the reset crossing faults, their mends, the netlist check and the count bound, run signoff-14 |
+| doc/layout_route_125.png | the 125 MHz grade's routed layout (run signoff-14, `make picture-125`) |
+| grade125/ | the 125 MHz grade: build settings, make rules, design description setter, patch folder (empty) |
 | runs/signoff.csv | figures of each recorded sign-off run (written by `signoff run --record`) |
 
 ## Tools
@@ -416,6 +404,12 @@ is done:
    netlist, each also run on a damaged copy that it must fail, and the
    floorplan check with the grade's settings and outline limits
    (`make check-floorplan-125`)
+5. the reset crossing check on the synthesized netlists of the base,
+   revision 2 and the grade (`make check-resets`, `check-resets-eco`,
+   `check-resets-125`), which fails without its waivers
+   (`check-resets-bad`), and the order error count's crossing bound at
+   both periods (`make check-count-bound`, `check-count-bound-125`), which
+   fails on the constraints without that bound (`check-count-bound-bad`)
 
 CI passed alone in 16.3 minutes (977 s) at commit 0b041f0 (run ci-2:
 `.ci/run` in a fresh checkout with an empty build folder, with no other
@@ -425,10 +419,12 @@ b4264a4 at nice 10 beside two layout runs.
 `make signoff` runs every stage to GDS (synthesis, floorplan, grid,
 placement with scan, clock trees, tree balance on global routes, global
 route with repair, detailed route, ECO with only the touched and the trunk
-nets routed again, finish), then the own checks
+nets routed again, repair rounds on the routed database until slew and
+load are clean, clock pads for core_clk sinks that arrive too early for
+the skew limit, finish), then the own checks
 (floorplan check, scan shift on the routed netlist, clock report and trunk
-report each with their failing cases, four-state reset) and the whole
-sign-off with `--record`. A failed own check does not hold back the
+report each with their failing cases, four-state reset, reset crossings,
+order error count bound) and the whole sign-off with `--record`. A failed own check does not hold back the
 sign-off run, and still fails the target. Each stage reruns only when the
 content of its inputs changes. After it, `make views`, `make check-views`
 and `make check-views-bad` write and check the hand-off views,
