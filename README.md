@@ -411,10 +411,10 @@ is done:
    both periods (`make check-count-bound`, `check-count-bound-125`), which
    fails on the constraints without that bound (`check-count-bound-bad`)
 
-CI passed alone in 16.3 minutes (977 s) at commit 0b041f0 (run ci-2:
-`.ci/run` in a fresh checkout with an empty build folder, with no other
-run on the machine). Before it, run ci-1 passed in 21 minutes at commit
-b4264a4 at nice 10 beside two layout runs.
+CI passed in 13.6 minutes (814 s) at commit c3c5f64 (run ci-3: `.ci/run`
+at nice 10 in a fresh checkout with an empty build folder, beside run
+signoff-15's layout and sign-off). Before the reset crossing checks, run
+ci-2 passed alone in 16.3 minutes at commit 0b041f0.
 
 `make signoff` runs every stage to GDS (synthesis, floorplan, grid,
 placement with scan, clock trees, tree balance on global routes, global
