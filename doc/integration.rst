@@ -11,9 +11,8 @@ Run-Length Warp Engine: Integration Notes
 
 ``rlw_engine`` is one flat hard block on IHP SG13G2 with seven SRAM macros,
 a die of 2,039.04 x 1,364.58 um and 247 pins. Figures come from the base
-of run signoff-14, which passed sign-off in both modes at every corner
-(runs/reset_crossings.rst). Its core_clk skew misses the block's own
-0.6 ns target by 0.048 ns (section 9).
+of run signoff-15, which passed sign-off in both modes at every corner and
+met every target of the block (runs/reset_crossings.rst).
 
 2 Pins
 ======
@@ -57,7 +56,7 @@ with the 5% derate.
 =========== ================================ ============== ============== ==============
 Clock       Latency                          Slow (ns)      Typical (ns)   Fast (ns)
 =========== ================================ ============== ============== ==============
-core_clk    insertion, 4,911 sinks           1.879-2.527    1.194-1.642    0.812-1.124
+core_clk    insertion, 4,911 sinks           2.009-2.527    1.268-1.642    0.851-1.124
 core_clk    port register mean               2.184          1.388          0.938
 pix_clk     insertion, 262 sinks             1.247-1.416    0.804-0.892    0.530-0.611
 pix_clk     port register mean               1.288          0.809          0.532
@@ -101,7 +100,7 @@ shift.
 
 Every flop is a scan flop. Each chain shifts on its own clock pin at up to
 25 MHz, with ``scan_en`` and ``test_mode`` both high, and no chain crosses a
-clock. The chains of run signoff-14 are listed below. Chain order is in
+clock. The chains of run signoff-15 are listed below. Chain order is in
 ``build/rlw_engine/reports/scan_chains.txt``.
 
 ======= ======================== ========== =======
@@ -124,7 +123,7 @@ supply pins, VDDARRAY included.
 The static IR-drop limit is 3% per rail for the block, measured from its
 own TopMetal1 pins with ideal supplies. The chip's grid drop to those pins
 adds to it and must fit in the chip's own share. The worst rail of run
-signoff-14 drops 0.145% (VSS, 1.73 mV) on the typical workload activity,
+signoff-15 drops 0.145% (VSS, 1.73 mV) on the typical workload activity,
 and VDD 0.078%.
 
 The block carries no metal fill, and its DRC does not judge density, so
@@ -174,19 +173,19 @@ clock-to-output and hides hold misses at the chip.
 9 Closure and open risks
 ========================
 
-Setup, hold and the electrical limits are met in run signoff-14, and so
-are the clock targets but one: core_clk skew is 0.648 ns against the
-block's 0.6 ns, since two lane flops on a leaf of their own arrive at
-1.879 ns while the next sink arrives at 2.009 ns. The figures of the first
-sign-off run and of run signoff-14 are listed below against their limits.
+Setup, hold, the electrical limits and the clock targets are met in run
+signoff-15. Two pads on the routed database delay two lane flops that had
+a leaf of their own, which took core_clk skew from 0.648 ns to 0.519 ns.
+The figures of the first sign-off run and of run signoff-15 are listed
+below against their limits.
 
 =============================================== =================== ===================
-Figure                                          signoff-1           signoff-14
+Figure                                          signoff-1           signoff-15
 =============================================== =================== ===================
 setup slack, func, slow corner (at least 0)     -0.577 ns           +0.587 ns
 hold slack, fast corner (at least 0)            +0.023 ns           +0.038 ns
 ``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.527 ns
-``core_clk`` skew (at most 0.6 ns)              .                   0.648 ns
+``core_clk`` skew (at most 0.6 ns)              .                   0.519 ns
 slew violations, slow corner                    40 pins             0 pins
 load violations, slow corner                    39 pins             0 pins
 queue capture flop load (at most 300 fF)        372 fF              within the limit
@@ -249,11 +248,11 @@ stream port budgets            3.9 ns in and out                  3.9 ns in and 
 core_clk test port budgets     2.609 ns (30%)                     2.4 ns (30%)
 crossing and reset bounds      8.6 ns                             7.9 ns
 order error count bound        5.5 ns                             3.5 ns
-core_clk insertion, slow       1.876-2.523 ns                     2.020-2.449 ns
-core_clk insertion, typical    1.194-1.642 ns (revision 1)        1.277-1.585 ns
-core_clk insertion, fast       0.812-1.124 ns (revision 1)        0.852-1.085 ns
+core_clk insertion, slow       2.001-2.523 ns                     2.020-2.449 ns
+core_clk insertion, typical    1.268-1.642 ns (revision 1)        1.277-1.585 ns
+core_clk insertion, fast       0.851-1.124 ns (revision 1)        0.852-1.085 ns
 port register mean (s, t, f)   2.183, 1.387, 0.937 ns             2.147, 1.366, 0.923 ns
-regional gate enable setup     6.184, 5.959, 5.884, 6.343 ns      5.610, 5.100, 5.344, 5.831 ns
+regional gate enable setup     6.182, 5.962, 5.881, 6.335 ns      5.610, 5.100, 5.344, 5.831 ns
 hand-off views                 ``build/rlw_engine_eco/views``     ``build/rlw_engine_125/rounds/``
                                                                   ``views``
 ============================== ================================== ==================================
@@ -262,7 +261,8 @@ The queue macros' clock pins are clocked earlier than the flops in this
 grade (2.037 to 2.067 ns at the slow corner, against 2.182 to 2.281 ns for
 the registers that capture their read data), which the insertion and skew
 figures include. The insertion figures at the typical and fast corners are
-from ``make clock-corners`` on run signoff-14's database, with one corner
+from ``make clock-corners`` on each build's database (run signoff-15 for
+the 115 MHz grade, run signoff-14 for the 125 MHz grade), with one corner
 loaded per session; the port register means are sign-off's. The views of this grade are written by ``make views-125``
 and checked against flat timing by ``make check-views-125``, one Liberty
 view for each mode and corner, each in a session of its own; on run

@@ -212,15 +212,25 @@ clock report after it, gave:
    CLOCK REPORT PASS
 
 with setup +0.587 ns, hold +0.038 ns and no electrical miss, as before.
-Run signoff-15 (base from the rounds stage, then revision 2 and both
-sign-offs, in run signoff-14's folder) was started with it at the first
-landing of these mends.
+Run signoff-15 (commit 4002abb, in run signoff-14's folder, seven threads)
+ran the stage on the base, whose earlier stages were up to date by
+content, then revision 2's ECO stages on that base and both sign-offs:
+
+================================== ================= =================
+Figure, slow corner                Base              Revision 2
+================================== ================= =================
+setup, hold                        +0.587, +0.038    +0.587, +0.043
+core_clk insertion, skew           2.527, 0.519      2.523, 0.521
+core_clk sinks                     2.009 to 2.527    2.001 to 2.523
+sign-off command                   PASS, 29 groups   PASS, 30 groups
+own checks                         all pass          all pass
+hand-off views                     VIEWS PASS        VIEWS PASS
+================================== ================= =================
 
 6 Not run
 =========
 
 No ``--release`` run was made of these databases. The hand-off views of
-the base and of the grade were written and checked on run signoff-14's
-databases (``VIEWS PASS``, six Liberty views within 0.002 ns, LEF pins 247
-of 247), and revision 2's as the README states. No timing simulation
-sweeps a reset across a capturing edge.
+the three builds were written and checked on their final databases
+(``VIEWS PASS``, six Liberty views within 0.002 ns, LEF pins 247 of 247).
+No timing simulation sweeps a reset across a capturing edge.

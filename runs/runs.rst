@@ -37,7 +37,9 @@ checkout beside runs signoff-10 and signoff-11, and run ci-2 the same with
 no other run on the machine. Run signoff-13 stopped at revision 2's cone
 step; run signoff-14 made the base twice (a first pass, then from its
 first stage with split tree groups), revision 2 on the second base and the
-125 MHz grade (its rows at 7eb64c9 and d0eeb44, with 8.0 ns timing).
+125 MHz grade (its rows at 7eb64c9 and d0eeb44, with 8.0 ns timing); run
+signoff-15 added the clock pad stage to run signoff-14's base and made
+revision 2 again on it.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -120,4 +122,7 @@ signoff-14            d0eeb44   sign-off     +0.061     0.000      +0.020    0  
 signoff-14            6d346df   global route +0.006     0.000      +0.003    0          .     .            reset_crossings (section 5)
 signoff-14            6d346df   sign-off     +0.587     0.000      +0.038    0          0     743,750      reset_crossings (section 5)
 signoff-14            6d346df   ECO rev. 2   +0.587     0.000      +0.044    0          0     745,624      reset_crossings (section 5)
+signoff-15            4002abb   clock pads   +0.587     0.000      +0.038    0          0     .            reset_crossings (section 5)
+signoff-15            4002abb   sign-off     +0.587     0.000      +0.038    0          0     743,770      reset_crossings (section 5)
+signoff-15            4002abb   ECO rev. 2   +0.587     0.000      +0.043    0          0     745,642      reset_crossings (section 5)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -12,7 +12,7 @@ shift) and four regional clock gates on core_clk.
 
 ![routed layout](doc/layout_route.png)
 
-The picture is the routed base of run signoff-14, drawn by
+The picture is the routed base of run signoff-15, drawn by
 `make picture-routed` (`scripts/layout_picture.tcl`).
 
 ## Status
@@ -29,8 +29,8 @@ the same flow, with its build settings in `grade125/` (`make signoff-125`,
 
 | build | revision | core_clk | release | configuration | state |
 |---|---|---|---|---|---|
-| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.4 (pending) | `signoff/rlw_engine.toml` | SIGNOFF PASS (run signoff-14); core_clk skew 0.648 ns against 0.6 ns open |
-| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.4 (pending) | `signoff/rlw_engine_eco.toml` | SIGNOFF PASS (run signoff-14); core_clk skew 0.647 ns against 0.6 ns open |
+| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.4 (pending) | `signoff/rlw_engine.toml` | signed off (run signoff-15) |
+| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.4 (pending) | `signoff/rlw_engine_eco.toml` | signed off (run signoff-15) |
 | `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.4 (pending) | `signoff/rlw_engine_125.toml` | signed off (run signoff-14) |
 
 **Reset crossings mended in every build (release 1.4).** A reset clears its
@@ -70,47 +70,53 @@ rlw_engine_125: 29 passed** with setup +0.061 ns and hold +0.020 ns at
 7eb64c9 to d0eeb44, whose stage inputs are equal; commit 6d346df then set
 the default of `tree_split_groups` to 1, which the grade's settings already
 set, so the grade's settings are unchanged in value but its input stamps
-differ, and `make signoff-125` at a later commit lays it out again. The
-115 MHz builds' skew miss is mended by a clock pad stage on the routed
-database (commit 4002abb), with which run signoff-15 was running at this
-landing (see Open).
+differ, and `make signoff-125` at a later commit lays it out again.
+
+**Run signoff-15 closes the 115 MHz builds' skew.** Commit 4002abb adds a
+stage on the routed database that pads clock nets whose sinks arrive too
+early for the skew limit (`flow/skew_pads.tcl`): two pads on one leaf.
+Run signoff-15 ran it on run signoff-14's base (stages through the repair
+rounds unchanged), then revision 2 on that base: **SIGNOFF PASS
+rlw_engine: 29 passed** and **SIGNOFF PASS rlw_engine_eco: 30 passed**,
+core_clk skew 0.519 and 0.521 ns, and every own check passing on both.
 
 The table gives revision 1's targets, every one measured on the base
-database of run signoff-14 (commit 6d346df) unless the row names
-another run; `runs/signoff.csv` holds its recorded figures under
+database of run signoff-15 (commit 4002abb: run signoff-14's base stages
+through the repair rounds, then the clock pad stage and finish) unless the
+row names another run; `runs/signoff.csv` holds its recorded figures under
 `rlw_engine`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained throughput | at most 512 core cycles per full row | 512 | signoff-14, bench +test=throughput | met |
-| pixel FIFO underruns, sustained workload | 0 | 0 | signoff-14, bench +test=workload | met |
-| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants caught | 16 of 16 items; 99.7% lines, 99.7% branches; 28 of 30, 19 of 20 | signoff-14 | met |
+| sustained throughput | at most 512 core cycles per full row | 512 | signoff-15, bench +test=throughput | met |
+| pixel FIFO underruns, sustained workload | 0 | 0 | signoff-15, bench +test=workload | met |
+| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants caught | 16 of 16 items; 99.7% lines, 99.7% branches; 28 of 30, 19 of 20 | signoff-15 | met |
 | surviving mutants | a test or a proof for each | 3 proved equivalent (`make prove-mutants`, fails on non-equivalent mutants with `make prove-mutants-bad`) | commit 0520d08 | met |
-| reset crossings (own check) | every crossing cleared by the same reset or waived with a reason | 123 groups, all waived; 148 groups, 52 not waived, on the netlist before the mend | signoff-14 | met |
-| order error count bound (own check) | at most three steps between two hclk samples | 5.5 ns, three steps; 8.6 ns gives four and fails | signoff-14 | met |
-| standard cells | plan about 31,000 (limits: 62,000, bar 93,000) | 36,825 without buffers and ties; 46,027 synthesized, 48,040 placed | signoff-14 | over the plan, under the limit |
-| outline | die at most 2,782,434 um2, core aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996 (2,023.68 x 1,349.46 um) | signoff-14 | met |
-| utilization | reported | 55.8% at the floorplan, 57.3% placed, 59.3% routed | signoff-14 | . |
-| floorplan and scan targets (own check) | all items | pass | signoff-14 | met |
-| scan shift through every chain (own check) | every chain in order | 8 chains, longest 817 flops, routed netlist | signoff-14 | met |
-| no unknown control output after reset (own check, Icarus) | none | pass on the routed netlist | signoff-14 | met |
-| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.861, 0.920, 0.871, 0.904 ns | signoff-14 | met |
-| enable setup of each regional gate, slow (trunk report) | at least 0 | 6.186, 5.964, 5.860, 6.350 ns | signoff-14 | met |
-| enable hold of each regional gate, fast (trunk report) | at least 0 | 0.659, 0.709, 0.714, 0.601 ns | signoff-14 | met |
-| core_clk flops behind a regional gate | at least 90% | 92.3% | signoff-14 | met |
-| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.527, pix 1.416, hclk 0.902 ns | signoff-14 | met |
-| skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.648 (1.879 to 2.527; two lane flops at 1.879, the next sink at 2.009), pix 0.170, hclk 0.094 ns | signoff-14 | **not met** (core, by 0.048 ns) |
-| sign-off setup, both modes, every corner | 0 | +0.587 ns (func, slow); shift +6.849 ns | signoff-14 | met |
-| sign-off hold, both modes, every corner | 0 | +0.038 ns (fast) | signoff-14 | met |
-| flow against sign-off timing | setup within 25 ps | equal to the picosecond (repair rounds and sign-off both +0.587 and +0.038 ns) | signoff-14 | met |
-| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.197 ns at most, clock-pin slew 96.8 ps | signoff-14 | met |
-| electrical (slew, load, fanout) | sign-off group | 19 of 19 items pass; worst load 63.27 fF against 64 fF (a FIFO SRAM output) | signoff-14 | met |
-| antenna, structure, crossings, equivalence, gate simulation | sign-off groups | pass | signoff-14 | met |
-| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-14 | met, density for the chip |
-| static IR drop | at most 3% per rail | 0.145% (VSS, 1.73 mV), 0.078% (VDD) | signoff-14 | met |
-| power | reported | 23.07 mW at typical on the workload run | signoff-14 | . |
-| hand-off views | built, agreeing with flat timing within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247 (`make check-views`; the damaged copy fails) | signoff-14 | met |
-| ECO stage and repair rounds | incremental: only touched nets routed again | ECO stage: 123 cells, 274 nets routed again (30 of them the trunk), 48,010 kept, 0 router markers, 9.1 minutes; repair rounds: clean at round 1 | signoff-14 | met |
+| reset crossings (own check) | every crossing cleared by the same reset or waived with a reason | 123 groups, all waived; 148 groups, 52 not waived, on the netlist before the mend | signoff-15 | met |
+| order error count bound (own check) | at most three steps between two hclk samples | 5.5 ns, three steps; 8.6 ns gives four and fails | signoff-15 | met |
+| standard cells | plan about 31,000 (limits: 62,000, bar 93,000) | 36,825 without buffers and ties; 46,027 synthesized, 48,042 routed | signoff-15 | over the plan, under the limit |
+| outline | die at most 2,782,434 um2, core aspect 1.49 to 1.51 | 2,782,433 um2, 1.4996 (2,023.68 x 1,349.46 um) | signoff-15 | met |
+| utilization | reported | 55.8% at the floorplan, 57.3% placed, 59.3% routed | signoff-15 | . |
+| floorplan and scan targets (own check) | all items | pass | signoff-15 | met |
+| scan shift through every chain (own check) | every chain in order | 8 chains, longest 817 flops, routed netlist | signoff-15 | met |
+| no unknown control output after reset (own check, Icarus) | none | pass on the routed netlist | signoff-15 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.861, 0.920, 0.871, 0.904 ns | signoff-15 | met |
+| enable setup of each regional gate, slow (trunk report) | at least 0 | 6.186, 5.964, 5.860, 6.350 ns | signoff-15 | met |
+| enable hold of each regional gate, fast (trunk report) | at least 0 | 0.659, 0.709, 0.714, 0.601 ns | signoff-15 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.3% | signoff-15 | met |
+| insertion delay, each domain, routed, slow | at most 2.7 ns | core 2.527, pix 1.416, hclk 0.902 ns | signoff-15 | met |
+| skew, each domain, SRAM pins included, routed | at most 0.6 ns | core 0.519 (2.009 to 2.527), pix 0.170, hclk 0.094 ns; 0.648 ns in run signoff-14, before the clock pads | signoff-15 | met |
+| sign-off setup, both modes, every corner | 0 | +0.587 ns (func, slow); shift +6.849 ns | signoff-15 | met |
+| sign-off hold, both modes, every corner | 0 | +0.038 ns (fast) | signoff-15 | met |
+| flow against sign-off timing | setup within 25 ps | equal to the picosecond (clock pad stage and sign-off both +0.587 and +0.038 ns) | signoff-15 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.197 ns at most, clock-pin slew 96.8 ps | signoff-15 | met |
+| electrical (slew, load, fanout) | sign-off group | 19 of 19 items pass; worst load 63.27 fF against 64 fF (a FIFO SRAM output) | signoff-15 | met |
+| antenna, structure, crossings, equivalence, gate simulation | sign-off groups | pass | signoff-15 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-15 | met, density for the chip |
+| static IR drop | at most 3% per rail | 0.145% (VSS, 1.73 mV), 0.078% (VDD) | signoff-15 | met |
+| power | reported | 23.07 mW at typical on the workload run | signoff-15 | . |
+| hand-off views | built, agreeing with flat timing within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247 (`make check-views`; the damaged copy fails) | signoff-15 | met |
+| ECO stage and repair rounds | incremental: only touched nets routed again | ECO stage: 123 cells, 274 nets routed again (30 of them the trunk), 48,010 kept, 0 router markers, 9.1 minutes; repair rounds: clean at round 1; clock pads: 2 on one leaf, 33 nets routed again (30 trunk), 0 markers | signoff-15 | met |
 
 ### Closed
 - Specification, interface, design reviews (R1 to R11, S1 to S4, T1 to
@@ -126,32 +132,24 @@ another run; `runs/signoff.csv` holds its recorded figures under
   the global routes, and the incremental ECO stage (runs/signoff_6.rst,
   runs/electrical.rst, runs/eco_stage.rst).
 - Repair rounds on the routed database run in every build until slew,
-  load and fanout are clean, and tree groups that span a gap are split in
-  every build.
+  load and fanout are clean, tree groups that span a gap are split in
+  every build, and early clock leaves get pads on the routed database.
 - Trunk report and enable budget, integration notes, hand-off views and
   their check.
 - CI runs its targets side by side and checks the grade, the reset
   crossings and the count bound.
 
 ### Open
-- **core_clk skew of the 115 MHz builds: 0.648 ns (base) and 0.647 ns
-  (revision 2) against 0.6 ns** in run signoff-14; the own clock report
-  fails while the sign-off command passes. Two flops of lane 0
-  (`u_edge_lane0.moved_e3[1]` and `[2]`) arrive at 1.879 ns on a leaf of
-  their own, the next sink at 2.009 ns and the latest at 2.527 ns. Commit
-  4002abb adds a stage on the routed database that pads such leaves
-  (`flow/skew_pads.tcl`); on a copy of run signoff-14's base it gave skew
-  0.519 ns with timing and electrical unchanged (runs/reset_crossings.rst,
-  section 5). Run signoff-15, the base from that stage on and revision 2
-  on it, with both sign-offs, was running at this landing, so the figures
-  of the 115 MHz builds above are those of run signoff-14 (base and
-  revision 2 stages at commit 6d346df, whose flow ends with the repair
-  rounds).
-- Release 1.4 has no `--release` run; its sign-off runs are run
-  signoff-14's `--record` runs. The hand-off views of all three builds
-  were written from run signoff-14's databases and checked (`VIEWS PASS`),
-  and will have to be written again from run signoff-15's for the 115 MHz
-  builds.
+- Release 1.4 has no `--release` run; its sign-off runs are the
+  `--record` runs of run signoff-15 (115 MHz builds) and run signoff-14
+  (the grade).
+- The 115 MHz builds' signed-off databases come from run signoff-15 in
+  run signoff-14's build folder, with the base's stages through the repair
+  rounds taken from run signoff-14 (equal by content) and only the clock
+  pad stage, finish, revision 2's ECO stages and the checks run again; no
+  single run made them from an empty folder. The grade's own rules end
+  with the repair rounds in its folder and have no clock pad stage (its
+  skew is 0.429 ns).
 - The grade's stages ran at commits 7eb64c9 to d0eeb44; commit 6d346df set
   the default of `tree_split_groups` that the grade's settings already set,
   so the grade's stage stamps differ from the final commit's while its
@@ -204,42 +202,43 @@ committed `[frozen]` table against the patch stage's lists, runs the own
 checks on the revision 2 database and the sign-off with `--record`.
 
 The table gives revision 2's targets, every one measured on the revision
-2 database of run signoff-14 (on the base of the same run) unless the row
+2 database of run signoff-15 (on the base of the same run, commit
+4002abb) unless the row
 names another run; `runs/signoff.csv` holds its recorded figures under
 `rlw_engine_eco`.
 
 | target | limit or goal | measured | run | state |
 |---|---|---|---|---|
-| changed inputs found | every register input and gate enable | 16 register inputs, 2 new (the flag), 0 gate enables; 1,288 more equal by proof | signoff-14 | . |
-| cells_moved | 0 | 0 | signoff-14 | met |
-| cells_added | at most 450 | 365: 337 by the patch (336 cone cells and the flag), 28 by the repair | signoff-14 | met |
-| cells_removed | at most 200 | 170 | signoff-14 | met |
-| cells_resized | reported | 0 | signoff-14 | . |
-| nets_rerouted | at most 1,500 | 854 | signoff-14 | met |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 items pass | signoff-14 | met |
-| sustained throughput, underruns on the workload | 512 cycles a row, 0 | 512, 0 | signoff-14 | met |
-| bench, coverage, mutants (patched copy) | pass; 90% lines and branches; 85% and 70% caught | 17 of 17 items; 99.7% and 99.7%; 28 of 30, 19 of 20 | signoff-14 | met |
+| changed inputs found | every register input and gate enable | 16 register inputs, 2 new (the flag), 0 gate enables; 1,288 more equal by proof | signoff-15 | . |
+| cells_moved | 0 | 0 | signoff-15 | met |
+| cells_added | at most 450 | 365: 337 by the patch (336 cone cells and the flag), 28 by the repair | signoff-15 | met |
+| cells_removed | at most 200 | 170 | signoff-15 | met |
+| cells_resized | reported | 0 | signoff-15 | . |
+| nets_rerouted | at most 1,500 | 862 | signoff-15 | met |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 items pass | signoff-15 | met |
+| sustained throughput, underruns on the workload | 512 cycles a row, 0 | 512, 0 | signoff-15 | met |
+| bench, coverage, mutants (patched copy) | pass; 90% lines and branches; 85% and 70% caught | 17 of 17 items; 99.7% and 99.7%; 28 of 30, 19 of 20 | signoff-15 | met |
 | new run on the base RTL | fails | every run fails on the ID, the new run on the count (runs/eco_rev2.rst, section 7) | bench patch on the base RTL | met |
-| gate simulation of every run on the ECO netlist, equivalence (case E1) | pass | 24 of 24; equiv 6 of 6 | signoff-14 | met |
-| reset crossings (own check) | every crossing cleared by the same reset or waived with a reason | 125 groups, all waived (`make check-resets-eco`) | signoff-14 | met |
-| standard cells | limit 62,000 | 36,823 without buffers and ties; 48,235 placed | signoff-14 | met |
-| outline, utilization | die at most 2,782,434 um2 | 2,782,433 um2, aspect 1.4996; 59.3% | signoff-14 | met |
-| own checks: floorplan, scan shift, trunk report, four-state | all items | all pass; 8 chains, hclk chain 249 flops | signoff-14 | met |
-| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.865, 0.921, 0.865, 0.902 ns | signoff-14 | met |
-| enable setup, slow; enable hold, fast | at least 0 | 6.184, 5.959, 5.884, 6.343 ns; 0.660, 0.711, 0.711, 0.606 ns | signoff-14 | met |
-| core_clk flops behind a regional gate | at least 90% | 92.3% | signoff-14 | met |
-| insertion delay, slow | at most 2.7 ns | core 2.523, pix 1.416, hclk 0.892 ns | signoff-14 | met |
-| skew, SRAM pins included | at most 0.6 ns | core 0.647 (1.876 to 2.523, the base's early lane leaf), pix 0.169, hclk 0.102 ns | signoff-14 | **not met** (core, by 0.047 ns) |
-| sign-off setup, both modes, every corner | 0 | +0.587 ns (func, slow); shift +6.841 ns | signoff-14 | met |
-| sign-off hold, both modes, every corner | 0 | +0.044 ns (fast) | signoff-14 | met |
-| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.192 ns at most, 96.8 ps | signoff-14 | met |
-| electrical | sign-off group | 19 of 19 | signoff-14 | met |
-| antenna, structure, crossings, routing | sign-off groups | pass | signoff-14 | met |
-| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-14 | met, density for the chip |
-| static IR drop | at most 3% per rail | 0.145% (1.73 mV) | signoff-14 | met |
-| power | reported | 23.08 mW at typical on the workload run | signoff-14 | . |
-| hand-off views of revision 2 | within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247, `VIEWS PASS` | signoff-14 | met |
-| ECO stage time at seven threads | reported | patch route 7.9 min, repair 7.0 min (two rounds) | signoff-14 | . |
+| gate simulation of every run on the ECO netlist, equivalence (case E1) | pass | 24 of 24; equiv 6 of 6 | signoff-15 | met |
+| reset crossings (own check) | every crossing cleared by the same reset or waived with a reason | 125 groups, all waived (`make check-resets-eco`) | signoff-15 | met |
+| standard cells | limit 62,000 | 36,823 without buffers and ties; 48,237 routed | signoff-15 | met |
+| outline, utilization | die at most 2,782,434 um2 | 2,782,433 um2, aspect 1.4996; 59.3% | signoff-15 | met |
+| own checks: floorplan, scan shift, trunk report, four-state | all items | all pass; 8 chains, hclk chain 249 flops | signoff-15 | met |
+| root-to-gate latency of each regional gate | 1.0 +- 0.2 ns | 0.866, 0.926, 0.864, 0.896 ns | signoff-15 | met |
+| enable setup, slow; enable hold, fast | at least 0 | 6.182, 5.962, 5.881, 6.335 ns; 0.661, 0.708, 0.713, 0.610 ns | signoff-15 | met |
+| core_clk flops behind a regional gate | at least 90% | 92.3% | signoff-15 | met |
+| insertion delay, slow | at most 2.7 ns | core 2.523, pix 1.416, hclk 0.895 ns | signoff-15 | met |
+| skew, SRAM pins included | at most 0.6 ns | core 0.521 (2.001 to 2.523), pix 0.169, hclk 0.105 ns; 0.647 ns in run signoff-14, before the base's clock pads | signoff-15 | met |
+| sign-off setup, both modes, every corner | 0 | +0.587 ns (func, slow); shift +6.842 ns | signoff-15 | met |
+| sign-off hold, both modes, every corner | 0 | +0.043 ns (fast) | signoff-15 | met |
+| clocks (port registers, clock-pin slew) | sign-off group | 22 of 22; port register skew 0.191 ns at most, 96.8 ps | signoff-15 | met |
+| electrical | sign-off group | 19 of 19 | signoff-15 | met |
+| antenna, structure, crossings, routing | sign-off groups | pass | signoff-15 | met |
+| LVS, DRC | clean, no waiver | pass; DRC density not checked by the command | signoff-15 | met, density for the chip |
+| static IR drop | at most 3% per rail | 0.145% (1.73 mV) | signoff-15 | met |
+| power | reported | 23.08 mW at typical on the workload run | signoff-15 | . |
+| hand-off views of revision 2 | within 2% of the period | 6 Liberty views within 0.002 ns, LEF pins 247 of 247, `VIEWS PASS` | signoff-15 | met |
+| ECO stage time at seven threads | reported | patch route 8.6 min, repair 7.9 min (two rounds) | signoff-15 | . |
 
 ## Speed grade 125
 
@@ -317,12 +316,12 @@ alone; the tags name the same commits where the checkout has them.
 | 1.1 | ed97717 | v1.1 | revision 1, run signoff-6 | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
 | 1.3 | e40a644 | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
-| 1.4 | not made | . | the reset crossing mends in revision 1, revision 2 and the 125 MHz grade (run signoff-14) | pending: the sign-off command passed on all three (`--record` runs, no `--release` run), and the 115 MHz builds miss the core_clk skew target by 0.048 ns |
+| 1.4 | not made | . | the reset crossing mends in revision 1 and revision 2 (run signoff-15) and the 125 MHz grade (run signoff-14) | pending: signed off by `--record` runs, every target met; no `--release` run yet |
 
 Releases 1.1 to 1.3 carry the reset crossing faults X1 to X5 of the
 design review (section 5), which release 1.4 is to mend. Its databases are
-run signoff-14's; it is made once the 115 MHz builds meet the skew target
-and each build's `--release` run passes.
+run signoff-15's (115 MHz) and run signoff-14's (125 MHz); it is made once
+each build's `--release` run passes.
 
 Release 1.1 goes out from the final database of run signoff-6; run
 signoff-8 made the same database from an empty build folder at commit
