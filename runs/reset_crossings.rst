@@ -230,7 +230,9 @@ hand-off views                     VIEWS PASS        VIEWS PASS
 6 Not run
 =========
 
-No ``--release`` run was made of these databases. The hand-off views of
+Run release-14 ran ``signoff run --release`` on the three final databases
+at commit eab12f2: SIGNOFF PASS rlw_engine (30 groups), rlw_engine_eco (31)
+and rlw_engine_125 (30), each with record 18 of 18. The hand-off views of
 the three builds were written and checked on their final databases
 (``VIEWS PASS``, six Liberty views within 0.002 ns, LEF pins 247 of 247).
 No timing simulation sweeps a reset across a capturing edge.

@@ -125,4 +125,7 @@ signoff-14            6d346df   ECO rev. 2   +0.587     0.000      +0.044    0  
 signoff-15            4002abb   clock pads   +0.587     0.000      +0.038    0          0     .            reset_crossings (section 5)
 signoff-15            4002abb   sign-off     +0.587     0.000      +0.038    0          0     743,770      reset_crossings (section 5)
 signoff-15            4002abb   ECO rev. 2   +0.587     0.000      +0.043    0          0     745,642      reset_crossings (section 5)
+release-14            eab12f2   release      +0.587     0.000      +0.038    0          0     743,770      reset_crossings (section 6)
+release-14            eab12f2   release      +0.587     0.000      +0.043    0          0     745,642      reset_crossings (section 6)
+release-14            eab12f2   release      +0.061     0.000      +0.020    0          0     746,939      reset_crossings (section 6)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

@@ -29,9 +29,9 @@ the same flow, with its build settings in `grade125/` (`make signoff-125`,
 
 | build | revision | core_clk | release | configuration | state |
 |---|---|---|---|---|---|
-| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.4 (pending) | `signoff/rlw_engine.toml` | signed off (run signoff-15) |
-| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.4 (pending) | `signoff/rlw_engine_eco.toml` | signed off (run signoff-15) |
-| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.4 (pending) | `signoff/rlw_engine_125.toml` | signed off (run signoff-14) |
+| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.4 | `signoff/rlw_engine.toml` | signed off (run signoff-15) |
+| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.4 | `signoff/rlw_engine_eco.toml` | signed off (run signoff-15) |
+| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.4 | `signoff/rlw_engine_125.toml` | signed off (run signoff-14) |
 
 **Reset crossings mended in every build (release 1.4).** A reset clears its
 flops at once, on paths of different delay, and four places let flops or an
@@ -140,9 +140,6 @@ row names another run; `runs/signoff.csv` holds its recorded figures under
   crossings and the count bound.
 
 ### Open
-- Release 1.4 has no `--release` run; its sign-off runs are the
-  `--record` runs of run signoff-15 (115 MHz builds) and run signoff-14
-  (the grade).
 - The 115 MHz builds' signed-off databases come from run signoff-15 in
   run signoff-14's build folder, with the base's stages through the repair
   rounds taken from run signoff-14 (equal by content) and only the clock
@@ -316,12 +313,16 @@ alone; the tags name the same commits where the checkout has them.
 | 1.1 | ed97717 | v1.1 | revision 1, run signoff-6 | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
 | 1.3 | e40a644 | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
-| 1.4 | not made | . | the reset crossing mends in revision 1 and revision 2 (run signoff-15) and the 125 MHz grade (run signoff-14) | pending: signed off by `--record` runs, every target met; no `--release` run yet |
+| 1.4 | the commit "Release 1.4" | v1.4 | the reset crossing mends in revision 1 and revision 2 (run signoff-15) and the 125 MHz grade (run signoff-14) | signed off; `--release` SIGNOFF PASS, 30, 31 and 30 groups |
 
 Releases 1.1 to 1.3 carry the reset crossing faults X1 to X5 of the
 design review (section 5), which release 1.4 is to mend. Its databases are
-run signoff-15's (115 MHz) and run signoff-14's (125 MHz); it is made once
-each build's `--release` run passes.
+run signoff-15's (115 MHz) and run signoff-14's (125 MHz). `signoff run
+--release` on them (run release-14, at commit eab12f2, each with its own
+output folder) ended **SIGNOFF PASS rlw_engine: 30 passed**, **SIGNOFF PASS
+rlw_engine_eco: 31 passed** and **SIGNOFF PASS rlw_engine_125: 30 passed**,
+each with record 18 of 18. The release is the commit whose message begins
+"Release 1.4", which carries this record.
 
 Release 1.1 goes out from the final database of run signoff-6; run
 signoff-8 made the same database from an empty build folder at commit
