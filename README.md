@@ -313,7 +313,7 @@ alone; the tags name the same commits where the checkout has them.
 | 1.1 | ed97717 | v1.1 | revision 1, run signoff-6 | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
 | 1.3 | e40a644 | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
-| 1.4 | the commit "Release 1.4" | v1.4 | the reset crossing mends in revision 1 and revision 2 (run signoff-15) and the 125 MHz grade (run signoff-14) | signed off; `--release` SIGNOFF PASS, 30, 31 and 30 groups |
+| 1.4 | ca0765d | v1.4 | the reset crossing mends in revision 1 and revision 2 (run signoff-15) and the 125 MHz grade (run signoff-14) | signed off; `--release` SIGNOFF PASS, 30, 31 and 30 groups |
 
 Releases 1.1 to 1.3 carry the reset crossing faults X1 to X5 of the
 design review (section 5), which release 1.4 is to mend. Its databases are
@@ -321,8 +321,8 @@ run signoff-15's (115 MHz) and run signoff-14's (125 MHz). `signoff run
 --release` on them (run release-14, at commit eab12f2, each with its own
 output folder) ended **SIGNOFF PASS rlw_engine: 30 passed**, **SIGNOFF PASS
 rlw_engine_eco: 31 passed** and **SIGNOFF PASS rlw_engine_125: 30 passed**,
-each with record 18 of 18. The release is the commit whose message begins
-"Release 1.4", which carries this record.
+each with record 18 of 18. The release is commit ca0765d (message
+"Release 1.4"), which carries this record.
 
 Release 1.1 goes out from the final database of run signoff-6; run
 signoff-8 made the same database from an empty build folder at commit
