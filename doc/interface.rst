@@ -393,7 +393,10 @@ core_rst_n    The row queues, tables, warp pipeline and panel are cleared and BU
               and the first beat after the reset starts a new row. The pixel FIFO is emptied
               on both sides and the pixel side's word count restarts, so the next word
               delivered is word 0 of a row. Registers and the mesh contents are kept. START and
-              mesh accesses get ERROR while the core is in reset, as seen by the AHB slave.
+              mesh accesses get ERROR while the core is in reset, as seen by the AHB slave. A
+              transfer taken at an ``hclk`` edge finds the core in reset, as the AHB slave sees
+              it, from the second edge after ``core_rst_n`` falls to the third edge after it
+              rises.
 pix_rst_n     The pixel output buffer and the underrun count are cleared and ``pix_valid``
               is low. UNDERRUN_COUNT reads 0 again, also after it has read 65,535. The pixel
               FIFO is emptied on both sides. The words of every row whose word 0 the engine
@@ -422,11 +425,12 @@ the core is in reset.
 Each reset must be held low for at least 60 ns in functional mode, which is
 three cycles of ``hclk``, the slowest clock. Assertion clears the state of
 the domains that a reset reaches at once, and the three cycles leave the
-synchronizers of the carried copies two sampling edges of margin. Two parts
-follow at the next ``core_clk`` edges instead, so that the mesh is kept:
-the mesh store's write path, which makes or drops a write in progress, and
-the pixel FIFO's room flag after a pixel reset. The resets may be asserted
-together, in any order and at any time.
+synchronizers of the carried copies two sampling edges of margin. Three
+parts follow at the next edge of their clock instead: the mesh store's
+write path, which makes or drops a write in progress so that the mesh is
+kept, the pixel FIFO's room flag after a pixel reset, and the AHB slave's
+view of the core reset (section 9.1). The resets may be asserted together,
+in any order and at any time.
 
 10 Test mode
 ============
