@@ -237,9 +237,11 @@ module rlw_ahb_regs
   logic        busy_level;
   logic        busy_last;
   logic        panel_done_set;
+  logic        pixel_running;
   logic [15:0] underrun_synced;
   logic [15:0] underrun_seen;
   logic [15:0] underrun_count;
+  logic [15:0] underrun_value;
   logic        underrun_set;
   logic        underrun_step;
   logic [1:0]  order_error_synced;
@@ -269,17 +271,38 @@ module rlw_ahb_regs
 
   assign panel_done_set = busy_last & ~busy_level;
 
-  // Each count and its last-seen copy clear with the source domain only, so
-  // the source's reset makes no change and an hclk reset leaves both alone.
+  // The underrun count's synchronizer and last-seen copy have no reset, so
+  // an hclk reset keeps them. The pixel side clears the count at a pix_clk
+  // edge, and pixel_running, which samples the carried pixel reset, holds
+  // the reading at 0 and masks the change until the count has settled.
   rlw_sync #(
     .WIDTH (16)
   ) u_underrun_sync (
     .clk      (hclk),
-    .rst_n    (h_pix_rst_n),
+    .rst_n    (1'b1),
     .async_in (underrun_gray),
     .sync_out (underrun_synced)
   );
 
+  always_ff @(posedge hclk) begin
+    pixel_running <= h_pix_rst_n;
+    underrun_seen <= underrun_synced;
+  end
+
+  assign underrun_set = pixel_running & (underrun_synced != underrun_seen);
+
+  always_ff @(posedge hclk or negedge h_rst_n) begin
+    if (!h_rst_n) begin
+      underrun_step <= 1'b0;
+    end else begin
+      underrun_step <= underrun_set;
+    end
+  end
+
+  // The order error count and its last-seen copy clear with the core only,
+  // so an hclk reset leaves both alone. Its change is registered in the
+  // core's reset group, so that the count's own reset cannot glitch an
+  // interrupt, then taken by one flop in the hclk group.
   rlw_sync #(
     .WIDTH (2)
   ) u_order_error_sync (
@@ -289,14 +312,6 @@ module rlw_ahb_regs
     .sync_out (order_error_synced)
   );
 
-  always_ff @(posedge hclk or negedge h_pix_rst_n) begin
-    if (!h_pix_rst_n) begin
-      underrun_seen <= '0;
-    end else begin
-      underrun_seen <= underrun_synced;
-    end
-  end
-
   always_ff @(posedge hclk or negedge h_core_rst_n) begin
     if (!h_core_rst_n) begin
       order_error_seen <= '0;
@@ -305,19 +320,7 @@ module rlw_ahb_regs
     end
   end
 
-  assign underrun_set    = underrun_synced != underrun_seen;
   assign order_error_set = order_error_synced != order_error_seen;
-
-  // Each change is registered in its source's reset group, so that the
-  // count's own reset cannot glitch an interrupt, then taken by one flop in
-  // the hclk group.
-  always_ff @(posedge hclk or negedge h_pix_rst_n) begin
-    if (!h_pix_rst_n) begin
-      underrun_step <= 1'b0;
-    end else begin
-      underrun_step <= underrun_set;
-    end
-  end
 
   always_ff @(posedge hclk or negedge h_core_rst_n) begin
     if (!h_core_rst_n) begin
@@ -340,6 +343,8 @@ module rlw_ahb_regs
       underrun_count[i] = ^(underrun_synced >> i);
     end
   end
+
+  assign underrun_value = pixel_running ? underrun_count : 16'd0;
 
   // ------------------------------------------------------------ registers
   logic [2:0] irq_status;
@@ -400,7 +405,7 @@ module rlw_ahb_regs
       INDEX_STATUS:         register_value = {30'd0, ~core_ok, busy_level};
       INDEX_IRQ_STATUS:     register_value = {29'd0, irq_status};
       INDEX_IRQ_ENABLE:     register_value = {29'd0, irq_enable};
-      INDEX_UNDERRUN_COUNT: register_value = {16'd0, underrun_count};
+      INDEX_UNDERRUN_COUNT: register_value = {16'd0, underrun_value};
       INDEX_PANEL_ROWS:     register_value = {16'd0, panel_rows_reg};
       INDEX_ROW_PITCH:      register_value = {16'd0, row_pitch_reg};
       INDEX_ROW_RECIP:      register_value = {16'd0, row_recip_reg};

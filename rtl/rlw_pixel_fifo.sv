@@ -310,9 +310,17 @@ module rlw_pixel_fifo
 
   assign underrun = pix_ready & ~pix_valid & in_row;
 
-  // Reset by the pixel reset alone, so a core reset keeps the count.
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
+  // The count has no asynchronous reset, so that hclk never samples it
+  // partly cleared. The pixel reset clears it at the next pix_clk edge
+  // through count_running, and a core reset keeps it.
+  logic                         count_running;
+
+  always_ff @(posedge pix_clk) begin
+    count_running <= pix_rst_n;
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (!count_running) begin
       underrun_gray <= '0;
     end else if (underrun) begin
       underrun_gray <= count_gray(count_binary(underrun_gray) + 16'd1);
