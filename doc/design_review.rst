@@ -160,14 +160,16 @@ G4   A later capture clock gains the read path what it costs  low      Only the 
 A reset clears its flops at once, on paths of different delay, so every
 flop or SRAM pin that takes the output of a flop that a reset clears must
 be cleared by it too, or take that output through one flop, or hold the
-value near its capturing edge (Specification, section 4.2). Five faults
+value near its capturing edge (Specification, section 4.2). Six faults
 were found against that rule, each shown by the cycle in which the reset
 must arrive. The cases are shared by all three builds. The netlist check
 (``make check-resets``, revision 2's and the grade's netlists by
 ``check-resets-eco`` and ``check-resets-125``) fails on the design of
 commit 70c36b2 with each of the first four cases among its 148 crossing
-groups, and passes on the mended design, every remaining crossing waived
-with its reason (runs/reset_crossings.rst).
+groups, and on the design of commit bce5427 with the sixth (``hrdata``
+from the underrun synchronizer, and in revision 2 from ``underrun_seen``
+and ``underrun_wrapped``), and passes on the mended design, every
+remaining crossing waived with its reason (runs/reset_crossings.rst).
 
 ==== ======================================================== ======== ============================================================ ==============================
 Case Failing case                                             Severity Fix                                                          Covered by
@@ -191,9 +193,12 @@ X4   A core reset before an hclk edge in the wait states      medium   core_ok a
 X5   The crossing bound lets the order error count move four  low      The count's crossing has its own bound, 3 core periods less  check-count-bound, -125, and
      steps between two hclk samples, so four error cycles can          20 ns less 0.5 ns: 5.5 ns, and 3.5 ns at 125 MHz             -bad (8.6 ns gives four steps)
      go unseen
+X6   A pixel reset just before the edge that loads an         medium   The count and its hclk copies have no asynchronous reset.    check-resets (hrdata from the
+     UNDERRUN_COUNT read clears the count's synchronizer and           The count clears at a pix_clk edge, and pixel_running, one   synchronizer before; one flop
+     last-seen copy at once: the read data takes a partly              flop on the carried reset, holds the reading at 0 and masks  and one Gray step after)
+     cleared Gray sample, any value, or 65,535 in revision 2           the change at hclk
 ==== ======================================================== ======== ============================================================ ==============================
 
 No timing simulation sweeps a reset across a capturing edge. Three of the
 waived crossings rest on a value that a reset can mix but that is then
-never used, and an UNDERRUN_COUNT read that meets a pixel reset can return
-a mix of the old count and 0.
+never used.

@@ -89,7 +89,9 @@ Each clock domain has its own active-low reset (``core_rst_n``,
 ``pix_rst_n``, ``hresetn``). A reset is asserted asynchronously and released
 inside the block through a two-flop synchronizer in its own domain, so the
 chip needs no synchronizer of its own. Each reset must be held low for at
-least 60 ns in functional mode. The resets may be asserted alone or
+least 60 ns in functional mode, with the clocks running, since the underrun
+count, the FIFO room flag and the mesh write path follow a reset at clock
+edges (Interface document, section 9.2). The resets may be asserted alone or
 together, in any order and at any time. Inside the block the path from each
 reset port is constrained to 8.6 ns. In scan test (``test_mode`` high) the
 reset ports drive the flops' resets directly and must be held high during

@@ -240,7 +240,7 @@ An underrun is a ``pix_clk`` cycle in which ``pix_ready`` is high and
 its word 511 has been. A core reset ends the row at the port, so no underrun
 is counted until the next word 0 is transferred. Underruns are counted in
 ``UNDERRUN_COUNT``, and every underrun sets ``IRQ_STATUS.UNDERRUN``
-(section 7.2), except one within 2 ``pix_clk`` plus 5 ``hclk`` cycles
+(section 7.2), except one within 2 ``pix_clk`` plus 2 ``hclk`` cycles
 before a pixel reset, which may be lost with the count.
 
 The engine warps a full row of 2,048 edges with at most four edges in each
@@ -398,16 +398,19 @@ core_rst_n    The row queues, tables, warp pipeline and panel are cleared and BU
               it, from the second edge after ``core_rst_n`` falls to the third edge after it
               rises.
 pix_rst_n     The pixel output buffer and the underrun count are cleared and ``pix_valid``
-              is low. UNDERRUN_COUNT reads 0 again, also after it has read 65,535. The pixel
-              FIFO is emptied on both sides. The words of every row whose word 0 the engine
+              is low. UNDERRUN_COUNT reads 0 again, also after it has read 65,535. A read of
+              UNDERRUN_COUNT taken at an ``hclk`` edge returns 0 from the second edge after
+              ``pix_rst_n`` falls to the second edge after it rises, and the count held before
+              the reset or 0 at the first edge after it falls. The pixel FIFO is emptied on
+              both sides. The words of every row whose word 0 the engine
               writes before the reset ends in the core domain, two ``core_clk`` cycles after
               ``pix_rst_n`` rises, are dropped, and the port goes on with word 0 of the next
               row. Dropped rows count as rows of their panel, and BUSY falls and PANEL_DONE
               is set when the panel's last row has been dropped. No UNDERRUN is set by the
               count's reset.
 hresetn       The registers, the AHB slave and ``irq`` are cleared. UNDERRUN_COUNT, a reading
-              of 65,535 included, and STATUS.BUSY are kept, because their synchronizers are
-              cleared only by the pixel and core resets. A running panel goes on with its
+              of 65,535 included, and STATUS.BUSY are kept, because the underrun count's
+              synchronizer has no reset and BUSY's is cleared only by the core reset. A running panel goes on with its
               captured settings. A START in its wait states may or may not start a panel,
               which then uses the settings written before the reset. A mesh write in
               progress may or may not be made. No reset makes a phantom request or
@@ -425,11 +428,14 @@ the core is in reset.
 Each reset must be held low for at least 60 ns in functional mode, which is
 three cycles of ``hclk``, the slowest clock. Assertion clears the state of
 the domains that a reset reaches at once, and the three cycles leave the
-synchronizers of the carried copies two sampling edges of margin. Three
+synchronizers of the carried copies two sampling edges of margin. Four
 parts follow at the next edge of their clock instead: the mesh store's
 write path, which makes or drops a write in progress so that the mesh is
-kept, the pixel FIFO's room flag after a pixel reset, and the AHB slave's
-view of the core reset (section 9.1). The resets may be asserted together,
+kept, the pixel FIFO's room flag and the underrun count after a pixel
+reset, and the AHB slave's view of the core reset and of the pixel reset
+(section 9.1). The underrun count clears at the second ``pix_clk`` edge
+after ``pix_rst_n`` falls. These parts need their clocks to run while the
+reset is held. The resets may be asserted together,
 in any order and at any time.
 
 10 Test mode

@@ -224,7 +224,7 @@ core_pix_rst_n    pix_rst_n in core_clk     FIFO write side, drop of the current
 pix_core_rst_n    core_rst_n in pix_clk     FIFO read side and word count
 h_core_rst_n      core_rst_n in hclk        hclk end of the handshakes, ERROR responses
 core_h_rst_n      hresetn in core_clk       core end of the handshakes
-h_pix_rst_n       pix_rst_n in hclk         underrun count sampling and its wrap flag
+h_pix_rst_n       pix_rst_n in hclk         ``pixel_running``, the hclk view of the pixel reset
 ================= ========================= ==============================================
 
 In ``test_mode`` every synchronized reset is bypassed by its reset port.
@@ -244,7 +244,13 @@ Scheme                      Where                      Why it is safe
 one flop takes it           room flag, ``core_ok``,    only one bit can differ, and every
                             ``ack_taken``, BUSY and    decision reads that flop
                             status steps, mesh gate
-                            enable, write issue flops
+                            enable, write issue flops,
+                            ``count_running``,
+                            ``pixel_running``
+one step                    underrun count             a step of the Gray count changes one bit
+no reset, cleared at an     underrun count and its     the count clears at a ``pix_clk`` edge,
+edge                        synchronizer, last-seen    and ``pixel_running`` holds the reading at
+                            copy and wrap flag         0 and masks the change at ``hclk``
 copy, then commit           panel settings copy and    the panel or write starts from one flop
                             ``panel_commit``, mesh     a cycle later, only if the request is
                             access fields and          still pending, which a reset near the
@@ -259,10 +265,8 @@ read only                   mesh SRAM address and      with the write pin low a 
                             enable outside a write     gives only a read
 =========================== ========================== ===========================================
 
-Two cases rest on weaker reasons. An UNDERRUN_COUNT read whose data phase
-meets a pixel reset can return a mix of the old count and 0, since the
-read data register is not cleared by that reset. The mesh read word and
-the panel settings copy can be loaded with a mix, and are then never used.
+Two cases rest on a weaker reason. The mesh read word and the panel
+settings copy can be loaded with a mix, and are then never used.
 
 4.3 Crossings
 -------------
@@ -293,9 +297,24 @@ synchronizer's output and the sample taken one cycle before it
 sets ``IRQ_STATUS.UNDERRUN``. Revision 2 adds the flop ``underrun_wrapped``,
 which is set when the new sample is below the one before it. While the flag
 is set, and in the cycle in which the lower sample is seen, UNDERRUN_COUNT
-reads 65,535 (Interface document, section 7.2). The flag is cleared only
-by ``h_pix_rst_n``, as the synchronizer is. The pixel domain is the same as
-in revision 1.
+reads 65,535 (Interface document, section 7.2). The pixel domain is the
+same as in revision 1.
+
+The count, its synchronizer, ``underrun_seen`` and ``underrun_wrapped``
+have no asynchronous reset, so a pixel reset never reaches the read data
+through flops that it clears on paths of different delay. The flop
+``count_running`` samples the pixel reset at ``pix_clk``, and the count
+clears at the next edge, all bits together. On ``hclk`` the flop
+``pixel_running`` samples ``h_pix_rst_n``. While it is low, UNDERRUN_COUNT
+reads 0, no change of the count sets ``IRQ_STATUS.UNDERRUN`` and the wrap
+flag is cleared. The count clears one or two ``pix_clk`` edges after
+``pix_rst_n`` falls, and ``h_pix_rst_n`` follows ``pix_rst_n`` within the
+8.6 ns crossing bound and one flop's clear delay, so ``pixel_running`` is
+low by the edge at which a sample of the clearing count leaves the
+synchronizer. It rises one edge
+after ``h_pix_rst_n`` is released, when the synchronizer has held 0 for
+more than one cycle, since the reset is held for 60 ns. A read that meets
+a pixel reset therefore returns the count held before the reset or 0.
 
 A lower sample means a wrap only if the count can move fewer than 65,536
 steps between two samples and never appears to move back. Each step changes

@@ -29,9 +29,22 @@ the same flow, with its build settings in `grade125/` (`make signoff-125`,
 
 | build | revision | core_clk | release | configuration | state |
 |---|---|---|---|---|---|
-| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.4 | `signoff/rlw_engine.toml` | signed off (run signoff-15) |
-| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.4 | `signoff/rlw_engine_eco.toml` | signed off (run signoff-15) |
-| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.4 | `signoff/rlw_engine_125.toml` | signed off (run signoff-14) |
+| `build/rlw_engine` | 1 | 115 MHz, 8.695 ns | 1.4 | `signoff/rlw_engine.toml` | release 1.4 signed off (run signoff-15); the mend of commit 68df7c9 not yet laid out |
+| `build/rlw_engine_eco` | 2 (ECO on 1) | 115 MHz, 8.695 ns | 1.4 | `signoff/rlw_engine_eco.toml` | release 1.4 signed off (run signoff-15); the mend of commit 68df7c9 not yet laid out |
+| `build/rlw_engine_125` | 2 | 125 MHz, 8.0 ns | 1.4 | `signoff/rlw_engine_125.toml` | release 1.4 signed off (run signoff-14); the mend of commit 68df7c9 not yet laid out |
+
+**UNDERRUN_COUNT read at a pixel reset (commit 68df7c9, not yet laid
+out).** The read data register took the underrun count from flops that
+the pixel reset clears at once, so a read whose data phase met the reset
+could return a value the count never held (65,535 in revision 2). The
+count, its hclk synchronizer and copies now have no asynchronous reset:
+the count clears at a `pix_clk` edge, and one flop on the carried pixel
+reset holds the reading at 0 while it clears (Specification, section
+4.3). `make check-resets` with this commit's waivers fails on the design
+before it (`hrdata` from the synchronizer) and passes after it in all
+three builds. The signed-off databases below are release 1.4's, made
+before the mend; run signoff-16 lays all three builds out again, and the
+figures of the tables below are release 1.4's until it lands.
 
 **Reset crossings mended in every build (release 1.4).** A reset clears its
 flops at once, on paths of different delay, and four places let flops or an
@@ -153,10 +166,11 @@ row names another run; `runs/signoff.csv` holds its recorded figures under
   settings do not, and a `make signoff-125` at the final commit lays the
   grade out again. Its views, clock corners and picture were made by the
   same make rules with the rules' stage prerequisites left out.
+- The mend of commit 68df7c9 is not yet in a signed-off database
+  (`signoff/pending`).
 - Reset crossings: three waivers rest on a copy that a reset can mix but
   that is never used (the panel settings copy, the mesh access fields, the
-  mesh read word), and an UNDERRUN_COUNT read whose data phase meets a
-  pixel reset can return a mix of the old count and 0. No timing
+  mesh read word). No timing
   simulation sweeps a reset across a capturing edge; the netlist check and
   its written reasons stand for it. The bench never meets a core reset in
   the slave's PHASE_DONE state (`rlw_ahb_regs.sv`, three uncovered lines).
