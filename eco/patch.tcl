@@ -150,12 +150,14 @@ foreach inst $new_cells {
 }
 
 # ------------------------------------------------------------------ clock and scan of new registers
-# A new register takes the nearest ungated leaf of its clock. Every leaf of
-# hclk already drives the eight sinks that Liberty's fanout limit allows,
-# so where the leaf is full a sibling of the same cell is added beside it,
-# on the same parent net. A leaf drives at least two registers, which
-# leaves out the padded branches to single registers. The register then
-# joins its clock's chain after the nearest register of that chain.
+# A new register takes the nearest ungated leaf of its clock that has room
+# for it, or for a sibling of the same cell beside it on the same parent
+# net. Every leaf of hclk already drives the eight sinks that Liberty's
+# fanout limit allows, and a parent can be full too (run signoff-16), so
+# leaves are tried from the nearest out. A leaf drives at least two
+# registers, which leaves out the padded branches to single registers. The
+# register then joins its clock's chain after the nearest register of that
+# chain.
 set clock_leaf_fanout 8
 # Scan order lines are split on spaces, since the names hold escapes.
 set order [lmap line [read_lines $base_build/reports/scan_order.txt] {split $line " "}]
@@ -164,8 +166,7 @@ foreach flop [dict get $patch flops] {
   lassign [inst_center $inst] x y
   set clock [dict get $flop clock]
 
-  set best ""
-  set best_distance 1e30
+  set candidates {}
   foreach net [$block getNets] {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -181,21 +182,35 @@ foreach flop [dict get $patch flops] {
       continue
     }
     lassign [inst_center [$driver getInst]] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+    lappend candidates [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
   }
-  if {$best eq ""} {
+  if {$candidates eq {}} {
     eco_fail "$clock has no ungated leaf for [$inst getName]"
   }
-  set leaf [[net_driver $best] getInst]
-  if {[llength [net_loads $best]] >= $clock_leaf_fanout} {
-    set parent [[find_iterm $leaf A] getNet]
-    if {[llength [net_loads $parent]] >= $clock_leaf_fanout} {
-      eco_fail "the leaf [$leaf getName] and its parent net [$parent getName] are both full"
+
+  set best ""
+  set parent ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance net
+    set leaf [[net_driver $net] getInst]
+    if {[llength [net_loads $net]] < $clock_leaf_fanout} {
+      set best $net
+      set parent ""
+      break
     }
+    set leaf_parent [[find_iterm $leaf A] getNet]
+    if {[llength [net_loads $leaf_parent]] < $clock_leaf_fanout} {
+      set best $net
+      set parent $leaf_parent
+      break
+    }
+    puts "[$inst getName]: leaf [$leaf getName] and its parent net [$leaf_parent getName] are both full"
+  }
+  if {$best eq ""} {
+    eco_fail "every ungated leaf of $clock and its parent net are full"
+  }
+  set best_distance $distance
+  if {$parent ne ""} {
     set sibling [odb::dbInst_create $block [$leaf getMaster] eco2_clock_leaf_[llength $new_cells]]
     [find_iterm $sibling A] connect $parent
     set best [signal_net [$sibling getName]_net]
