@@ -11,8 +11,8 @@ Run-Length Warp Engine: Integration Notes
 
 ``rlw_engine`` is one flat hard block on IHP SG13G2 with seven SRAM macros,
 a die of 2,039.04 x 1,364.58 um and 247 pins. Figures come from the base
-of run signoff-15, which passed sign-off in both modes at every corner and
-met every target of the block (runs/reset_crossings.rst).
+of run signoff-16, which passed sign-off in both modes at every corner and
+met every target of the block (runs/underrun_read.rst).
 
 2 Pins
 ======
@@ -56,12 +56,12 @@ with the 5% derate.
 =========== ================================ ============== ============== ==============
 Clock       Latency                          Slow (ns)      Typical (ns)   Fast (ns)
 =========== ================================ ============== ============== ==============
-core_clk    insertion, 4,911 sinks           2.009-2.527    1.268-1.642    0.851-1.124
-core_clk    port register mean               2.184          1.388          0.938
-pix_clk     insertion, 262 sinks             1.247-1.416    0.804-0.892    0.530-0.611
-pix_clk     port register mean               1.288          0.809          0.532
-hclk        insertion, 248 sinks             0.808-0.902    0.508-0.567    0.339-0.375
-hclk        port register mean               0.819          0.514          0.342
+core_clk    insertion, 4,911 sinks           2.030-2.458    1.260-1.569    0.841-1.074
+core_clk    port register mean               2.151          1.366          0.924
+pix_clk     insertion, 263 sinks             1.164-1.290    0.734-0.806    0.482-0.531
+pix_clk     port register mean               1.184          0.740          0.485
+hclk        insertion, 249 sinks             0.777-0.863    0.490-0.545    0.330-0.364
+hclk        port register mean               0.782          0.493          0.331
 =========== ================================ ============== ============== ==============
 
 The block was closed to the port budgets below in functional mode. Every
@@ -102,15 +102,15 @@ shift.
 
 Every flop is a scan flop. Each chain shifts on its own clock pin at up to
 25 MHz, with ``scan_en`` and ``test_mode`` both high, and no chain crosses a
-clock. The chains of run signoff-15 are listed below. Chain order is in
+clock. The chains of run signoff-16 are listed below. Chain order is in
 ``build/rlw_engine/reports/scan_chains.txt``.
 
 ======= ======================== ========== =======
 Chain   Ports                    Clock      Flops
 ======= ======================== ========== =======
 0 to 5  scan_in[i], scan_out[i]  core_clk   817, 816, 817, 817, 816, 817
-6       scan_in[6], scan_out[6]  pix_clk    260
-7       scan_in[7], scan_out[7]  hclk       248
+6       scan_in[6], scan_out[6]  pix_clk    261
+7       scan_in[7], scan_out[7]  hclk       249
 ======= ======================== ========== =======
 
 6 Power
@@ -125,8 +125,8 @@ supply pins, VDDARRAY included.
 The static IR-drop limit is 3% per rail for the block, measured from its
 own TopMetal1 pins with ideal supplies. The chip's grid drop to those pins
 adds to it and must fit in the chip's own share. The worst rail of run
-signoff-15 drops 0.145% (VSS, 1.73 mV) on the typical workload activity,
-and VDD 0.078%.
+signoff-16 drops 0.138% (VSS, 1.66 mV) on the typical workload activity,
+and VDD 0.085%.
 
 The block carries no metal fill, and its DRC does not judge density, so
 density must be checked by the chip after its own fill.
@@ -142,7 +142,7 @@ Their models and the figures that rest on them are listed below.
 Model               Used for                            Standing of the figures
 =================== =================================== ============================================
 Liberty timing      setup and hold at every corner      the kit's slow, typical and fast views
-Liberty power       power (23.07 mW)                    estimate, typical corner only
+Liberty power       power (23.15 mW)                    estimate, typical corner only
 Liberty power       static IR drop (section 6)          estimate, rests on the power above
 LEF                 placement, routing, abstract view   abstract of the macro
 GDS                 layout view                         not checked inside by DRC or LVS
@@ -176,25 +176,23 @@ clock-to-output and hides hold misses at the chip.
 ========================
 
 Setup, hold, the electrical limits and the clock targets are met in run
-signoff-15. Two pads on the routed database delay two lane flops that had
-a leaf of their own, which took core_clk skew from 0.648 ns to 0.519 ns.
-The figures of the first sign-off run and of run signoff-15 are listed
-below against their limits.
+signoff-16. The figures of the first sign-off run and of run signoff-16
+are listed below against their limits.
 
 =============================================== =================== ===================
-Figure                                          signoff-1           signoff-15
+Figure                                          signoff-1           signoff-16
 =============================================== =================== ===================
-setup slack, func, slow corner (at least 0)     -0.577 ns           +0.587 ns
-hold slack, fast corner (at least 0)            +0.023 ns           +0.038 ns
-``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.527 ns
-``core_clk`` skew (at most 0.6 ns)              .                   0.519 ns
+setup slack, func, slow corner (at least 0)     -0.577 ns           +0.377 ns
+hold slack, fast corner (at least 0)            +0.023 ns           +0.049 ns
+``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.458 ns
+``core_clk`` skew (at most 0.6 ns)              .                   0.427 ns
 slew violations, slow corner                    40 pins             0 pins
 load violations, slow corner                    39 pins             0 pins
 queue capture flop load (at most 300 fF)        372 fF              within the limit
 =============================================== =================== ===================
 
-Hold is the thinnest margin: 38 ps at the fast corner, at a pixel FIFO
-SRAM's data inputs from the rasterizer's word register. Those paths lie
+Hold is the thinnest margin: 49 ps at the fast corner, at the mesh SRAM's
+bit mask inputs from the held access fields. Those paths lie
 inside the block, but a chip that adds on-chip variation beyond the
 block's 5% derate should time them flat. Density and the insides of the
 SRAMs are left to the chip's checks (sections 6 and 7).
@@ -219,7 +217,7 @@ UNDERRUN_COUNT      wraps at 65,536                      reads 65,535 once the c
 
 Every underrun still sets ``IRQ_STATUS.UNDERRUN``, so software that clears
 it after the count reads 65,535 still sees later underruns. The change adds
-one hclk register to scan chain 7, which is 249 flops long in revision 2,
+one hclk register to scan chain 7, which is 250 flops long in revision 2,
 and the hand-off views are written again from the revision 2 database by
 ``make eco-views`` into ``build/rlw_engine_eco/views``, with
 ``make eco-check-views`` comparing them with flat timing. A chip that
@@ -231,14 +229,14 @@ were routed again.
 11 Speed grade 125
 ==================
 
-The 125 MHz grade (release 1.4) is revision 2 built again with
+The 125 MHz grade (release 1.5) is revision 2 built again with
 ``core_clk`` at 125 MHz (8.0 ns), by ``make signoff-125`` into
-``build/rlw_engine_125``; its figures are those of run signoff-14. The chip
+``build/rlw_engine_125``; its figures are those of run signoff-16. The chip
 sees the same block at its pins: the pins, their order, sides, layers and
 shapes, and the die are equal to revision 2's (``make check-pins-125``
 compares the two DEFs), and so are the supply straps, the macros and their
 places, the four regional gates and the eight scan chains (chain 7 holds
-249 flops). ``pix_clk``, ``hclk`` and scan shift keep their periods. What
+250 flops). ``pix_clk``, ``hclk`` and scan shift keep their periods. What
 differs for the chip is listed below.
 
 ============================== ================================== ==================================
@@ -250,25 +248,24 @@ stream port budgets            3.9 ns in and out                  3.9 ns in and 
 core_clk test port budgets     2.609 ns (30%)                     2.4 ns (30%)
 crossing and reset bounds      8.6 ns                             7.9 ns
 order error count bound        5.5 ns                             3.5 ns
-core_clk insertion, slow       2.001-2.523 ns                     2.020-2.449 ns
-core_clk insertion, typical    1.268-1.642 ns (revision 1)        1.277-1.585 ns
-core_clk insertion, fast       0.851-1.124 ns (revision 1)        0.852-1.085 ns
-port register mean (s, t, f)   2.183, 1.387, 0.937 ns             2.147, 1.366, 0.923 ns
-regional gate enable setup     6.182, 5.962, 5.881, 6.335 ns      5.610, 5.100, 5.344, 5.831 ns
+core_clk insertion, slow       2.024-2.458 ns                     2.017-2.526 ns
+core_clk insertion, typical    1.260-1.569 ns (revision 1)        1.257-1.601 ns
+core_clk insertion, fast       0.841-1.074 ns (revision 1)        0.839-1.078 ns
+port register mean (s, t, f)   2.150, 1.366, 0.924 ns             2.183, 1.386, 0.936 ns
+regional gate enable setup     6.273, 6.098, 5.982, 6.307 ns      5.712, 5.230, 5.581, 5.814 ns
 hand-off views                 ``build/rlw_engine_eco/views``     ``build/rlw_engine_125/rounds/``
                                                                   ``views``
 ============================== ================================== ==================================
 
 The queue macros' clock pins are clocked earlier than the flops in this
-grade (2.037 to 2.067 ns at the slow corner, against 2.182 to 2.281 ns for
+grade (2.053 to 2.078 ns at the slow corner, against 2.161 to 2.239 ns for
 the registers that capture their read data), which the insertion and skew
 figures include. The insertion figures at the typical and fast corners are
-from ``make clock-corners`` on each build's database (run signoff-15 for
-the 115 MHz grade, run signoff-14 for the 125 MHz grade), with one corner
+from ``make clock-corners`` on each build's database (run signoff-16), with one corner
 loaded per session; the port register means are sign-off's. The views of this grade are written by ``make views-125``
 and checked against flat timing by ``make check-views-125``, one Liberty
 view for each mode and corner, each in a session of its own; on run
-signoff-14's database the six Liberty views agree with flat timing within
+signoff-16's database the six Liberty views agree with flat timing within
 0.002 ns and the LEF has all 247 pins. A chip that
 takes this grade must time ``core_clk`` at 8.0 ns and read this grade's
 views; the pins are those of the 115 MHz grade.

@@ -307,14 +307,14 @@ through flops that it clears on paths of different delay. The flop
 clears at the next edge, all bits together. On ``hclk`` the flop
 ``pixel_running`` samples ``h_pix_rst_n``. While it is low, UNDERRUN_COUNT
 reads 0, no change of the count sets ``IRQ_STATUS.UNDERRUN`` and the wrap
-flag is cleared. The count clears one or two ``pix_clk`` edges after
-``pix_rst_n`` falls, and ``h_pix_rst_n`` follows ``pix_rst_n`` within the
-8.6 ns crossing bound and one flop's clear delay, so ``pixel_running`` is
-low by the edge at which a sample of the clearing count leaves the
-synchronizer. It rises one edge
+flag is cleared. The count clears at the second ``pix_clk`` edge after
+``pix_rst_n`` falls, or the third if the fall meets the first, and
+``h_pix_rst_n`` follows ``pix_rst_n`` within the 8.6 ns crossing bound and
+one flop's clear delay, so ``pixel_running`` is low by the edge at which a
+sample of the clearing count leaves the synchronizer. It rises one edge
 after ``h_pix_rst_n`` is released, when the synchronizer has held 0 for
-more than one cycle, since the reset is held for 60 ns. A read that meets
-a pixel reset therefore returns the count held before the reset or 0.
+more than one cycle, since the reset is held for 60 ns. A read that meets a
+pixel reset therefore returns the count held before the reset or 0.
 
 A lower sample means a wrap only if the count can move fewer than 65,536
 steps between two samples and never appears to move back. Each step changes

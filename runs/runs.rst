@@ -39,7 +39,9 @@ step; run signoff-14 made the base twice (a first pass, then from its
 first stage with split tree groups), revision 2 on the second base and the
 125 MHz grade (its rows at 7eb64c9 and d0eeb44, with 8.0 ns timing); run
 signoff-15 added the clock pad stage to run signoff-14's base and made
-revision 2 again on it.
+revision 2 again on it. Run signoff-16 made all three builds from one empty
+build folder; revision 2's patch and repair stages stopped once each and
+ran again at commits 352855d and 624e125.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -128,4 +130,10 @@ signoff-15            4002abb   ECO rev. 2   +0.587     0.000      +0.043    0  
 release-14            eab12f2   release      +0.587     0.000      +0.038    0          0     743,770      reset_crossings (section 6)
 release-14            eab12f2   release      +0.587     0.000      +0.043    0          0     745,642      reset_crossings (section 6)
 release-14            eab12f2   release      +0.061     0.000      +0.020    0          0     746,939      reset_crossings (section 6)
+signoff-16            68df7c9   global route +0.013     0.000      +0.050    0          .     .            underrun_read (section 4)
+signoff-16            68df7c9   ECO          +0.368     0.000      +0.049    0          0     .            underrun_read (section 4)
+signoff-16            68df7c9   sign-off     +0.377     0.000      +0.049    0          0     740,157      underrun_read (section 4)
+signoff-16            624e125   ECO rev. 2   +0.377     0.000      +0.050    0          0     741,886      underrun_read (section 4)
+signoff-16            68df7c9   global route +0.006     0.000      +0.043    0          .     .            underrun_read (section 4)
+signoff-16            68df7c9   sign-off     +0.156     0.000      +0.034    0          0     738,457      underrun_read (section 4)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
