@@ -201,7 +201,7 @@ SRAMs are left to the chip's checks (sections 6 and 7).
 =============
 
 Revision 2 is made as an ECO on revision 1's database (both are in release
-1.4, as they were in releases 1.1 and 1.2), and the chip sees the same
+1.5, as they were in releases 1.1 and 1.2), and the chip sees the same
 block at its pins: the ports, their shapes and
 order, the outline, the supply grid and the clock trunk are kept, and the
 [frozen] check of the revision 2 sign-off compares them with revision 1.

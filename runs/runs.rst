@@ -136,4 +136,7 @@ signoff-16            68df7c9   sign-off     +0.377     0.000      +0.049    0  
 signoff-16            624e125   ECO rev. 2   +0.377     0.000      +0.050    0          0     741,886      underrun_read (section 4)
 signoff-16            68df7c9   global route +0.006     0.000      +0.043    0          .     .            underrun_read (section 4)
 signoff-16            68df7c9   sign-off     +0.156     0.000      +0.034    0          0     738,457      underrun_read (section 4)
+release-16            45f5e74   release      +0.377     0.000      +0.049    0          0     740,157      underrun_read (section 5)
+release-16            45f5e74   release      +0.377     0.000      +0.050    0          0     741,886      underrun_read (section 5)
+release-16            45f5e74   release      +0.156     0.000      +0.034    0          0     738,457      underrun_read (section 5)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================

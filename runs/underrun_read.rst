@@ -135,7 +135,15 @@ equal by proof. It added 354 cells (316 cone cells, the flag and 37 by the
 repair), removed 166, moved none and routed 824 nets again, with the
 [frozen] table made again from the patch stage's lists (commit 3221c0d).
 
-5 Not run
+5 Release
+=========
+
+Run release-16 ran ``signoff run --release`` on the three final databases
+at commit 45f5e74, each with its own output folder: SIGNOFF PASS
+rlw_engine (30 groups), rlw_engine_eco (31) and rlw_engine_125 (30), each
+with record 18 of 18.
+
+6 Not run
 =========
 
 No timing simulation sweeps a pixel reset across an ``hclk`` edge. The

@@ -178,10 +178,10 @@ logic differs from the base netlist, by structure and then by proof (16
 read data registers and the new flag; no clock gate enable); the patch
 stage copies those cones in with new names, adds the flag as a scan flop in
 the hclk chain on the nearest hclk leaf with room (or a new leaf beside a
-full one), removes the
-cells that then drive nothing, and legalizes with every unchanged cell
-locked; the touched nets and the 30 trunk nets are routed again; repair
-rounds on sign-off's parasitics run until nothing is left; the base's
+full one), removes the cells that then drive nothing, and legalizes with
+every unchanged cell locked; the touched nets and the 30 trunk nets are
+routed again; repair rounds on sign-off's parasitics run until nothing is
+left, counting fanout without antenna diodes as sign-off does; the base's
 finish stage writes the outputs. `make signoff-eco` runs it, checks the
 committed `[frozen]` table against the patch stage's lists, runs the own
 checks on the revision 2 database and the sign-off with `--record`.
@@ -301,6 +301,16 @@ alone; the tags name the same commits where the checkout has them.
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
 | 1.3 | e40a644 | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.4 | ca0765d | v1.4 | the reset crossing mends in revision 1 and revision 2 (run signoff-15) and the 125 MHz grade (run signoff-14) | signed off; `--release` SIGNOFF PASS, 30, 31 and 30 groups |
+| 1.5 | named in the commit after it | v1.5 | the underrun count read mend in revision 1, revision 2 and the 125 MHz grade (run signoff-16) | signed off; `--release` SIGNOFF PASS, 30, 31 and 30 groups |
+
+Release 1.5 mends the UNDERRUN_COUNT read at a pixel reset (design review
+X6), which releases 1.1 to 1.4 carry. Its databases are run signoff-16's,
+all three made from one empty build folder. `signoff run --release` on
+them (run release-16, at commit 45f5e74, each with its own output folder)
+ended **SIGNOFF PASS rlw_engine: 30 passed**, **SIGNOFF PASS
+rlw_engine_eco: 31 passed** and **SIGNOFF PASS rlw_engine_125: 30
+passed**, each with record 18 of 18. The release is the commit with the
+message "Release 1.5", which carries this record.
 
 Releases 1.1 to 1.3 carry the reset crossing faults X1 to X5 of the
 design review (section 5), which release 1.4 is to mend. Its databases are
