@@ -301,7 +301,7 @@ alone; the tags name the same commits where the checkout has them.
 | 1.2 | 77443cd | v1.2 | revision 2 (ECO), run signoff-9 | signed off; `--release` SIGNOFF PASS, 31 groups |
 | 1.3 | e40a644 | v1.3 | revision 1 and 2 at 115 MHz (run signoff-10) and the 125 MHz grade (run signoff-12) | signed off; `--release` SIGNOFF PASS, 30 groups |
 | 1.4 | ca0765d | v1.4 | the reset crossing mends in revision 1 and revision 2 (run signoff-15) and the 125 MHz grade (run signoff-14) | signed off; `--release` SIGNOFF PASS, 30, 31 and 30 groups |
-| 1.5 | named in the commit after it | v1.5 | the underrun count read mend in revision 1, revision 2 and the 125 MHz grade (run signoff-16) | signed off; `--release` SIGNOFF PASS, 30, 31 and 30 groups |
+| 1.5 | db821dc | v1.5 | the underrun count read mend in revision 1, revision 2 and the 125 MHz grade (run signoff-16) | signed off; `--release` SIGNOFF PASS, 30, 31 and 30 groups |
 
 Release 1.5 mends the UNDERRUN_COUNT read at a pixel reset (design review
 X6), which releases 1.1 to 1.4 carry. Its databases are run signoff-16's,
@@ -309,8 +309,8 @@ all three made from one empty build folder. `signoff run --release` on
 them (run release-16, at commit 45f5e74, each with its own output folder)
 ended **SIGNOFF PASS rlw_engine: 30 passed**, **SIGNOFF PASS
 rlw_engine_eco: 31 passed** and **SIGNOFF PASS rlw_engine_125: 30
-passed**, each with record 18 of 18. The release is the commit with the
-message "Release 1.5", which carries this record.
+passed**, each with record 18 of 18. The release is commit db821dc (message
+"Release 1.5"), which carries this record.
 
 Releases 1.1 to 1.3 carry the reset crossing faults X1 to X5 of the
 design review (section 5), which release 1.4 is to mend. Its databases are
