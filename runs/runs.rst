@@ -41,7 +41,8 @@ first stage with split tree groups), revision 2 on the second base and the
 signoff-15 added the clock pad stage to run signoff-14's base and made
 revision 2 again on it. Run signoff-16 made all three builds from one empty
 build folder; revision 2's patch and repair stages stopped once each and
-ran again at commits 352855d and 624e125.
+ran again at commits 352855d and 624e125. Run ci-4 is ``.ci/run`` in a
+fresh checkout at commit a6895d6, alone on the machine.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record

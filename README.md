@@ -409,10 +409,10 @@ is done:
    both periods (`make check-count-bound`, `check-count-bound-125`), which
    fails on the constraints without that bound (`check-count-bound-bad`)
 
-CI passed in 13.6 minutes (814 s) at commit c3c5f64 (run ci-3: `.ci/run`
-at nice 10 in a fresh checkout with an empty build folder, beside run
-signoff-15's layout and sign-off). Before the reset crossing checks, run
-ci-2 passed alone in 16.3 minutes at commit 0b041f0.
+CI passed in 9.1 minutes (548 s) at commit a6895d6 (run ci-4: `.ci/run`
+at nice 10 in a fresh checkout with an empty build folder and an empty
+HOME, alone on the machine). Run ci-3 passed in 13.6 minutes at commit
+c3c5f64 beside run signoff-15's layout and sign-off.
 
 `make signoff` runs every stage to GDS (synthesis, floorplan, grid,
 placement with scan, clock trees, tree balance on global routes, global
