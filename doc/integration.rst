@@ -11,8 +11,8 @@ Run-Length Warp Engine: Integration Notes
 
 ``rlw_engine`` is one flat hard block on IHP SG13G2 with seven SRAM macros,
 a die of 2,039.04 x 1,364.58 um and 247 pins. Figures come from the base
-of run signoff-16, which passed sign-off in both modes at every corner and
-met every target of the block (runs/underrun_read.rst).
+of run signoff-18 (release 1.6), which passed sign-off in both modes at
+every corner (runs/antenna_gds.rst, section 7).
 
 2 Pins
 ======
@@ -56,12 +56,12 @@ with the 5% derate.
 =========== ================================ ============== ============== ==============
 Clock       Latency                          Slow (ns)      Typical (ns)   Fast (ns)
 =========== ================================ ============== ============== ==============
-core_clk    insertion, 4,911 sinks           2.030-2.458    1.260-1.569    0.841-1.074
-core_clk    port register mean               2.151          1.366          0.924
-pix_clk     insertion, 263 sinks             1.164-1.290    0.734-0.806    0.482-0.531
-pix_clk     port register mean               1.184          0.740          0.485
-hclk        insertion, 249 sinks             0.777-0.863    0.490-0.545    0.330-0.364
-hclk        port register mean               0.782          0.493          0.331
+core_clk    insertion, 4,911 sinks           2.021-2.461    1.260-1.574    0.841-1.079
+core_clk    port register mean               2.156          1.369          0.925
+pix_clk     insertion, 263 sinks             1.227-1.348    0.766-0.836    0.502-0.550
+pix_clk     port register mean               1.241          0.772          0.502
+hclk        insertion, 249 sinks             0.779-0.856    0.490-0.540    0.329-0.364
+hclk        port register mean               0.783          0.493          0.330
 =========== ================================ ============== ============== ==============
 
 The block was closed to the port budgets below in functional mode. Every
@@ -102,7 +102,7 @@ shift.
 
 Every flop is a scan flop. Each chain shifts on its own clock pin at up to
 25 MHz, with ``scan_en`` and ``test_mode`` both high, and no chain crosses a
-clock. The chains of run signoff-16 are listed below. Chain order is in
+clock. The chains of run signoff-18 are listed below. Chain order is in
 ``build/rlw_engine/reports/scan_chains.txt``.
 
 ======= ======================== ========== =======
@@ -125,11 +125,11 @@ supply pins, VDDARRAY included.
 The static IR-drop limit is 3% per rail for the block, measured from its
 own TopMetal1 pins with ideal supplies. The chip's grid drop to those pins
 adds to it and must fit in the chip's own share. The worst rail of run
-signoff-16 drops 0.138% (VSS, 1.66 mV) on the typical workload activity,
-and VDD 0.085%.
+signoff-18 drops 0.140% (VSS, 1.68 mV), and VDD 0.083% on the typical workload activity.
 
-The block carries no metal fill, and its DRC does not judge density, so
-density must be checked by the chip after its own fill.
+The block carries filler cells in every free row site but no metal fill,
+and its DRC does not judge density, so density must be checked by the chip
+after its own fill.
 
 7 SRAM models
 =============
@@ -142,7 +142,7 @@ Their models and the figures that rest on them are listed below.
 Model               Used for                            Standing of the figures
 =================== =================================== ============================================
 Liberty timing      setup and hold at every corner      the kit's slow, typical and fast views
-Liberty power       power (23.15 mW)                    estimate, typical corner only
+Liberty power       power (23.20 mW)                    estimate, typical corner only
 Liberty power       static IR drop (section 6)          estimate, rests on the power above
 LEF                 placement, routing, abstract view   abstract of the macro
 GDS                 layout view                         not checked inside by DRC or LVS
@@ -172,27 +172,33 @@ Each Liberty view is written in a session with only its corner loaded,
 because with several corners the fast view takes the slow corner's
 clock-to-output and hides hold misses at the chip.
 
+The block's own nets meet the kit's antenna rule in its GDS, counted with
+the SRAMs' metal and gates (``make check-antenna-gds``, 0 markers in run
+signoff-18). The abstract gives each output pin its diffusion area and
+each input pin its gate area, ``htrans[0]`` aside, which the block does
+not read, so that the chip's router can judge the nets that it joins to
+the pins.
+
 9 Closure and open risks
 ========================
 
 Setup, hold, the electrical limits and the clock targets are met in run
-signoff-16. The figures of the first sign-off run and of run signoff-16
+signoff-18. The figures of the first sign-off run and of run signoff-18
 are listed below against their limits.
 
 =============================================== =================== ===================
-Figure                                          signoff-1           signoff-16
+Figure                                          signoff-1           signoff-18
 =============================================== =================== ===================
-setup slack, func, slow corner (at least 0)     -0.577 ns           +0.377 ns
-hold slack, fast corner (at least 0)            +0.023 ns           +0.049 ns
-``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.458 ns
-``core_clk`` skew (at most 0.6 ns)              .                   0.427 ns
+setup slack, func, slow corner (at least 0)     -0.577 ns           +0.324 ns
+hold slack, fast corner (at least 0)            +0.023 ns           +0.028 ns
+``core_clk`` insertion delay (at most 2.7 ns)   2.905 ns            2.461 ns
+``core_clk`` skew (at most 0.6 ns)              .                   0.440 ns
 slew violations, slow corner                    40 pins             0 pins
 load violations, slow corner                    39 pins             0 pins
 queue capture flop load (at most 300 fF)        372 fF              within the limit
 =============================================== =================== ===================
 
-Hold is the thinnest margin: 49 ps at the fast corner, at the mesh SRAM's
-bit mask inputs from the held access fields. Those paths lie
+Hold is the thinnest margin: 28 ps at the fast corner, at the pixel FIFO SRAMs' read address inputs (``B_ADDR[4]``) from the read pointer, with 30 ps at the mesh SRAM's inputs from the held access fields. Those paths lie
 inside the block, but a chip that adds on-chip variation beyond the
 block's 5% derate should time them flat. Density and the insides of the
 SRAMs are left to the chip's checks (sections 6 and 7).
@@ -201,7 +207,7 @@ SRAMs are left to the chip's checks (sections 6 and 7).
 =============
 
 Revision 2 is made as an ECO on revision 1's database (both are in release
-1.5, as they were in releases 1.1 and 1.2), and the chip sees the same
+1.6, as they were in releases 1.1 to 1.5), and the chip sees the same
 block at its pins: the ports, their shapes and
 order, the outline, the supply grid and the clock trunk are kept, and the
 [frozen] check of the revision 2 sign-off compares them with revision 1.
@@ -229,9 +235,9 @@ were routed again.
 11 Speed grade 125
 ==================
 
-The 125 MHz grade (release 1.5) is revision 2 built again with
+The 125 MHz grade (release 1.6) is revision 2 built again with
 ``core_clk`` at 125 MHz (8.0 ns), by ``make signoff-125`` into
-``build/rlw_engine_125``; its figures are those of run signoff-16. The chip
+``build/rlw_engine_125``; its figures are those of run signoff-18. The chip
 sees the same block at its pins: the pins, their order, sides, layers and
 shapes, and the die are equal to revision 2's (``make check-pins-125``
 compares the two DEFs), and so are the supply straps, the macros and their
@@ -248,24 +254,24 @@ stream port budgets            3.9 ns in and out                  3.9 ns in and 
 core_clk test port budgets     2.609 ns (30%)                     2.4 ns (30%)
 crossing and reset bounds      8.6 ns                             7.9 ns
 order error count bound        5.5 ns                             3.5 ns
-core_clk insertion, slow       2.024-2.458 ns                     2.017-2.526 ns
-core_clk insertion, typical    1.260-1.569 ns (revision 1)        1.257-1.601 ns
-core_clk insertion, fast       0.841-1.074 ns (revision 1)        0.839-1.078 ns
-port register mean (s, t, f)   2.150, 1.366, 0.924 ns             2.183, 1.386, 0.936 ns
-regional gate enable setup     6.273, 6.098, 5.982, 6.307 ns      5.712, 5.230, 5.581, 5.814 ns
+core_clk insertion, slow       2.018-2.467 ns                     1.988-2.496 ns
+core_clk insertion, typical    1.265-1.579 ns                     1.246-1.583 ns
+core_clk insertion, fast       0.844-1.082 ns                     0.829-1.067 ns
+port register mean (s, t, f)   2.159, 1.371, 0.927 ns             2.173, 1.380, 0.931 ns
+regional gate enable setup     6.275, 6.053, 5.987, 6.279 ns      5.588, 5.213, 5.482, 5.816 ns
 hand-off views                 ``build/rlw_engine_eco/views``     ``build/rlw_engine_125/rounds/``
                                                                   ``views``
 ============================== ================================== ==================================
 
 The queue macros' clock pins are clocked earlier than the flops in this
-grade (2.053 to 2.078 ns at the slow corner, against 2.161 to 2.239 ns for
+grade (2.042 to 2.104 ns at the slow corner, against 2.153 to 2.268 ns for
 the registers that capture their read data), which the insertion and skew
 figures include. The insertion figures at the typical and fast corners are
-from ``make clock-corners`` on each build's database (run signoff-16), with one corner
+from ``make clock-corners`` on each build's database (run signoff-18), with one corner
 loaded per session; the port register means are sign-off's. The views of this grade are written by ``make views-125``
 and checked against flat timing by ``make check-views-125``, one Liberty
 view for each mode and corner, each in a session of its own; on run
-signoff-16's database the six Liberty views agree with flat timing within
+signoff-18's database the six Liberty views agree with flat timing within
 0.002 ns and the LEF has all 247 pins. A chip that
 takes this grade must time ``core_clk`` at 8.0 ns and read this grade's
 views; the pins are those of the 115 MHz grade.

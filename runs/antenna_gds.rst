@@ -2,9 +2,9 @@
 .. antenna_gds.rst : antenna ratios in the GDS, SRAMs included
 .. ===========================================================================
 
-==================================================
-Run record: antenna ratios in the GDS (run signoff-17)
-==================================================
+======================================================================
+Run record: antenna ratios in the GDS (runs signoff-17 and signoff-18)
+======================================================================
 
 1 Fault
 =======
@@ -77,7 +77,12 @@ Metal1 strip (7 markers, Ant.b from Metal1 up).
 
 ``make check-macro-diodes`` wants the driver or a diode within 50 um of each
 pin of section 2 in the final database, and lists the pins whose diode or
-own tie cell stands further off in crowded rows. ``make
+own tie cell stands further off in crowded rows. From commit 316bcaf it
+also counts, against the antenna fault report's target of a diode beside
+each such pin, the pins without a diode of their own within 50 um, those
+with no diode on their net, and those whose nearest driver or diode lies
+beyond 50 um, with the farthest; these figures inform and do not change
+its verdict. ``make
 check-macro-diodes-bad`` passes only if it fails on a missing database and
 on a copy with the diodes of one SRAM input removed whose driver is beyond
 50 um.
@@ -200,3 +205,78 @@ PASS** (0 markers), and ``signoff run signoff/rlw_engine_eco.toml
 --record`` ended **SIGNOFF PASS rlw_engine_eco: 30 passed**: setup +0.332
 ns, hold +0.048 ns, frozen 7 of 7, goals 9 of 9 (cells added 351, removed
 166, moved 0, nets routed again 822), DRC 3 of 3.
+
+7 One commit, one empty build folder (run signoff-18)
+======================================================
+
+Run signoff-18 laid the three builds out from one empty build folder at
+commit 023edd7: the base (``make finish``, eight threads) beside the
+grade (``make grade-125``, six threads), then revision 2 on the base
+(``make eco``, six threads), then ``make signoff``, ``make signoff-eco``
+and ``make signoff-125`` (own checks and ``signoff run --record``, three
+sign-off jobs each) and the views of each build. The commits after it
+change no file that a stage stamp names, only the diode check's report
+(commit 316bcaf) and documents, so every stamp matches the final commit;
+``make`` with the targets above runs no stage (section 8).
+
+Each build's outputs equal those of run signoff-17 (section 5 and 6),
+whose stages had run at several commits: ``scripts/compare_builds.py``
+found the synthesized and final netlists and the final DEF equal byte for
+byte, the GDS equal by KLayout's layout comparison, and the SPEFs of the
+three corners equal but for their date line, in all three builds (the
+grade's synthesized netlist, placed DEF and ECO stage database in its
+build folder, the rest in its rounds folder). Every figure of each build's
+sign-off report equals run signoff-17's but the RTL simulation time.
+
+The stage figures below are at the slow corner, hold at the fast corner.
+
+===================================== ================= ================= =================
+Stage                                 Base              Revision 2        Grade
+===================================== ================= ================= =================
+global route setup, hold              +0.003, +0.045    .                 -0.084, +0.050
+SRAM pin diodes at global route       518, then 88      .                 525, then 106
+SRAM tie cells moved at global route  98, then 68       .                 74, then 19
+ECO stage setup, hold                 +0.331, +0.030    .                 +0.071, +0.042
+patch: cells added, nets routed       .                 317, 523          .
+repair rounds                         three, 34 cells   two, 36 cells     three, 4 cells
+                                      +0.324, +0.028    +0.332, +0.048    +0.071, +0.040
+sign-off setup, hold                  +0.324, +0.028    +0.332, +0.048    +0.071, +0.040
+sign-off command                      PASS, 29 groups   PASS, 30 groups   PASS, 29 groups
+GDS antenna check                     0 markers,        0 markers,        0 markers,
+                                      16.3 min          13.6 min          13.8 min
+own checks                            all pass          all pass          all pass
+hand-off views                        VIEWS PASS        VIEWS PASS        VIEWS PASS
+===================================== ================= ================= =================
+
+The diode check's figures against the antenna fault report's target
+(section 3) are:
+
+=========================================== ============= ============= =============
+Pins of section 2 (2,244 in each build)     Base          Revision 2    Grade
+=========================================== ============= ============= =============
+without a diode within 50 um                1,774         1,774         1,760
+of them with no diode on the net            1,669         1,669         1,700
+nearest driver or diode beyond 50 um        295           295           248
+farthest of those                           165.9 um      165.9 um      160.1 um
+=========================================== ============= ============= =============
+
+Every pin has its driver, a tie cell of its own or a diode on its net,
+which is the check's pass rule, and no GDS shows an antenna marker. The
+target of a diode beside each pin stays a miss.
+
+8 Stamps and release (run release-18)
+=====================================
+
+Every stage stamp of the three builds matches its inputs at the final
+commit: ``sha256sum -c`` passes on each stamp file of the base, revision 2
+and the grade (and its rounds folder), the make files have not changed
+since commit 023edd7, and ``make finish``, ``make eco`` and ``make
+grade-125`` run again in the build folder after the runs ran no stage.
+
+Run release-18 ran ``signoff run --release`` on the three final databases
+at commit 316bcaf, each with its own output folder: **SIGNOFF PASS
+rlw_engine: 30 passed**, **SIGNOFF PASS rlw_engine_eco: 31 passed** and
+**SIGNOFF PASS rlw_engine_125: 30 passed**, each with record 18 of 18
+(not applicable: rebuilt, levels and faults, and frozen for the base and
+the grade). Release 1.6 is the commit with the message "Release 1.6",
+which carries this record.

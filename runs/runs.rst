@@ -48,6 +48,11 @@ build folder; run signoff-17 made the base and the grade from its stages
 up to the clock balance, equal by content, and ran the global route stage
 five times before its layout (runs/antenna_gds.rst, section 4); its rows
 name the commit of each stage.
+Run signoff-18 made all three builds from one empty build folder at commit
+023edd7, with outputs equal to run signoff-17's, and run release-18 ran
+``signoff run --release`` on them (runs/antenna_gds.rst, sections 7 and 8). Run ci-6 is
+``.ci/run`` in a fresh clone at commit 316bcaf, beside the grade's
+sign-off and release runs; it passed in 834 s.
 
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
 Run                   Commit    Stage        WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Record
@@ -158,4 +163,16 @@ signoff-17            20288b8   rounds       +0.071     0.000      +0.040    0  
 signoff-17            20288b8   sign-off     +0.071     0.000      +0.040    0          0     742,712      antenna_gds (section 5)
 signoff-17            20288b8   ECO rev. 2   +0.332     0.000      +0.048    0          0     .            antenna_gds (section 6)
 signoff-17            257bba0   sign-off     +0.332     0.000      +0.048    0          0     746,729      antenna_gds (section 6)
+signoff-18            023edd7   global route +0.003     0.000      +0.045    0          .     .            antenna_gds (section 7)
+signoff-18            023edd7   ECO          +0.331     0.000      +0.030    0          0     .            antenna_gds (section 7)
+signoff-18            023edd7   rounds       +0.324     0.000      +0.028    0          0     .            antenna_gds (section 7)
+signoff-18            023edd7   sign-off     +0.324     0.000      +0.028    0          0     745,002      antenna_gds (section 7)
+signoff-18            023edd7   ECO rev. 2   +0.332     0.000      +0.048    0          0     .            antenna_gds (section 7)
+signoff-18            023edd7   sign-off     +0.332     0.000      +0.048    0          0     746,729      antenna_gds (section 7)
+signoff-18            023edd7   global route -0.084     -0.383     +0.050    0          .     .            antenna_gds (section 7)
+signoff-18            023edd7   rounds       +0.071     0.000      +0.040    0          0     .            antenna_gds (section 7)
+signoff-18            023edd7   sign-off     +0.071     0.000      +0.040    0          0     742,712      antenna_gds (section 7)
+release-18            316bcaf   release      +0.324     0.000      +0.028    0          0     745,002      antenna_gds (section 8)
+release-18            316bcaf   release      +0.332     0.000      +0.048    0          0     746,729      antenna_gds (section 8)
+release-18            316bcaf   release      +0.071     0.000      +0.040    0          0     742,712      antenna_gds (section 8)
 ===================== ========= ============ ========== ========== ========= ========== ===== ============ =========================
