@@ -278,5 +278,5 @@ at commit 316bcaf, each with its own output folder: **SIGNOFF PASS
 rlw_engine: 30 passed**, **SIGNOFF PASS rlw_engine_eco: 31 passed** and
 **SIGNOFF PASS rlw_engine_125: 30 passed**, each with record 18 of 18
 (not applicable: rebuilt, levels and faults, and frozen for the base and
-the grade). Release 1.6 is the commit with the message "Release 1.6",
+the grade). Release 1.6 is commit 65f623d (message "Release 1.6"),
 which carries this record.

@@ -307,7 +307,7 @@ it ran.
 | 1.3 | e40a644 | v1.3 | revisions 1 and 2 at 115 MHz (run signoff-10), the 125 MHz grade (run signoff-12) | release-125: SIGNOFF PASS, 30 groups (runs/grade_125.rst) | signed off; carries faults X1 to X6; not checked for the antenna fault |
 | 1.4 | ca0765d | v1.4 | the reset crossing mends X1 to X5 in all three builds (runs signoff-15 and signoff-14) | release-14: SIGNOFF PASS, 30, 31 and 30 groups (runs/reset_crossings.rst) | signed off; carries fault X6; not checked for the antenna fault |
 | 1.5 | db821dc | v1.5 | the underrun count read mend X6 in all three builds (run signoff-16) | release-16: SIGNOFF PASS, 30, 31 and 30 groups (runs/underrun_read.rst) | signed off; carries the antenna fault |
-| 1.6 | the commit "Release 1.6" | v1.6 | the antenna mend in all three builds (run signoff-18) | release-18: SIGNOFF PASS, 30, 31 and 30 groups, record 18 of 18 each (runs/antenna_gds.rst, section 8) | signed off |
+| 1.6 | 65f623d | v1.6 | the antenna mend in all three builds (run signoff-18) | release-18: SIGNOFF PASS, 30, 31 and 30 groups, record 18 of 18 each (runs/antenna_gds.rst, section 8) | signed off |
 
 The antenna fault is the one of runs/antenna_gds.rst, section 1, found on
 release 1.5's base; faults X1 to X6 are the reset crossing faults of the
