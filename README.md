@@ -37,10 +37,11 @@ Run signoff-18 laid the three builds out from one empty build folder at
 commit 023edd7: the base at eight threads and the grade at six, then
 revision 2 on that base at six. Later commits change no file that a stage
 stamp names, so every stamp matches the final commit and `make` runs no
-stage in any of the three builds (runs/antenna_gds.rst, section 8). In each build every own check
-passes, the GDS antenna check with 0 markers, and the hand-off views agree
-with flat timing: **SIGNOFF PASS rlw_engine: 29 passed**, **SIGNOFF PASS rlw_engine_eco:
-30 passed** and **SIGNOFF PASS rlw_engine_125: 29 passed** (`--record`). Release 1.6 carries these three
+stage in any of the three builds (runs/antenna_gds.rst, section 8). In
+each build every own check passes, the GDS antenna check with 0 markers,
+and the hand-off views agree with flat timing: **SIGNOFF PASS rlw_engine:
+29 passed**, **SIGNOFF PASS rlw_engine_eco: 30 passed** and **SIGNOFF PASS
+rlw_engine_125: 29 passed** (`--record`). Release 1.6 carries these three
 databases (section Release).
 
 The table gives revision 1's targets, every one measured on the base
